@@ -1,0 +1,584 @@
+=================================
+KSP slice specification
+=================================
+
+The KSP slice (level ``ksp_slice``) applies a separable k-space operator to one
+64 x 64 plane of complex samples. Each row of the plane (an x pencil) is
+transformed by a forward 64-point DFT, every bin is multiplied by a real
+correction coefficient (and by i where the operator is odd), and the inverse
+DFT is taken. The plane is then turned in the corner-turn buffer and every
+column (a y pencil) gets the same treatment with its own coefficient set. The
+z pass uses the same slice after the chip's global transpose, with the z
+coefficient set named in the stream header. One FFT engine serves both passes.
+
+The block is flat and is implemented and signed off as one level on the reduced
+ASAP7 kit, which is the installed ASAP7 platform with every SLVT library, LEF,
+GDS and cell removed. The core clock runs at 850 MHz (1.176 ns) at the SS
+corner (0.63 V, 100 C).
+
+The ports, packet formats and registers are given in the KSP slice interface
+specification. This document gives the architecture, the arithmetic, the
+schedule and the physical plan.
+
+Units
+=====
+
+===================== ========================================================
+Module                Function
+===================== ========================================================
+``ksp_ingress``       NoC input stream, header decode, beat buffer, packet
+                      repair, supply of x pencils to the engine
+``ksp_egress``        NoC output stream, header build, beat buffer with
+                      credits
+``ksp_corner_turn``   eight banks, address rotation and bank skew, read and
+                      write crossbars, row exponent store, alignment shifters
+``ksp_fft_engine``    work buffer, forward and inverse radix-4 butterflies,
+                      three complex twiddle multipliers, operator lanes, block
+                      scaling, twiddle and coefficient tables
+``ksp_sequencer``     round and slot schedule, pair selection, plane state and
+                      rotation count, bank conflict check
+``ksp_ring_node``     register ring node, ring-side registers and shadows,
+                      ring-to-core and core-to-ring transfers, table staging
+``ksp_feedthrough``   the 544-bit fabric bus in three register stages
+===================== ========================================================
+
+SRAMs, clock gates and synchronizers are instantiated through the wrappers
+``ksp_sram_sp`` (single port), ``ksp_regfile_1r1w``, ``ksp_clock_gate`` and
+``ksp_sync``. Shared constants and the bank function are in the package
+``ksp_pkg``.
+
+The number of operator lanes is the top-level parameter ``LANES``. The
+implemented and verified value is 4, and elaboration stops on any other value.
+Two lanes (120 cycles per pencil) are accepted by the requirements but are not
+implemented, so the parameter is a documented limitation.
+
+Number format and arithmetic
+============================
+
+The arithmetic is defined exactly, so that the reference model and the RTL
+agree bit for bit. All shifts written ``>>>`` are arithmetic (floor) shifts of
+two's complement values.
+
+Samples and exponents
+---------------------
+
+A NoC sample is a pair of 16-bit two's complement parts (real, imaginary). A
+pencil carries one signed 8-bit exponent ``E`` in its header, and a sample
+``x`` stands for the value ``x * 2**E``.
+
+The work buffer holds 20-bit parts. A sample is loaded as ``w = x << 2``, so
+that every in-range input leaves two bits of headroom below the 20-bit limit.
+
+Every pencil in the engine has a 10-bit signed exponent accumulator ``acc``.
+It is set to the load exponent at the load, increases by the block shift of
+every pass and by the set exponent in the middle pass. On unload the output
+exponent is ``sat8(acc - 4)``, where ``sat8`` clamps to -128 and 127. The
+constant 4 accounts for the two bits of the load, the rounding of four bits on
+unload and the factor 64 of the unnormalized inverse DFT.
+
+Transform
+---------
+
+The forward transform of a pencil is the unnormalized 64-point DFT
+``X[k] = sum(x[n] * W**(n*k))`` with ``W = exp(-2*pi*i/64)``. The operator
+multiplies ``X[k]`` by the coefficient ``c[k]`` of the selected set, and by i
+where the set is odd. The inverse is unnormalized as well, so the result of
+the engine is 64 times the operator's output, which the exponent accounts for.
+
+The forward transform is radix-4 decimation in frequency, in place, in three
+stages F1, F2 and F3. Position ``n`` has the base-4 digits ``n2 n1 n0``
+(``n = 16*n2 + 4*n1 + n0``). In every stage a pass processes 16 butterflies,
+butterfly ``b`` (0 to 15) in cycle ``b`` of the pass:
+
+===== ====================================== ============================
+Stage Positions of butterfly ``b`` (j = 0-3) Twiddle of output ``k``
+===== ====================================== ============================
+F1    ``b + 16*j``                           ``W**(b*k)``
+F2    ``16*(b>>2) + (b&3) + 4*j``            ``W**(4*(b&3)*k)``
+F3    ``4*b + j``                            none
+===== ====================================== ============================
+
+The forward butterfly takes ``a[j]`` from position ``j`` and writes ``y[k]`` to
+position ``k``:
+
+* ``y0 = a0 + a1 + a2 + a3``
+* ``y1 = a0 - i*a1 - a2 + i*a3``
+* ``y2 = a0 - a1 + a2 - a3``
+* ``y3 = a0 + i*a1 - a2 - i*a3``
+
+In F1 and F2 the outputs ``y1`` to ``y3`` are then multiplied by the twiddles.
+After F3 position ``n`` holds bin ``k = n2 + 4*n1 + 16*n0`` (digit reversed).
+
+The inverse stages I3, I2 and I1 are the adjoints of F3, F2 and F1, in place
+on the same positions and butterfly order. An inverse butterfly first
+multiplies its inputs ``b1`` to ``b3`` (from positions ``k`` = 1 to 3) by the
+conjugate twiddles of the forward stage, then forms
+
+* ``z0 = b0 + b1 + b2 + b3``
+* ``z1 = b0 + i*b1 - b2 - i*b3``
+* ``z2 = b0 - b1 + b2 - b3``
+* ``z3 = b0 - i*b1 - b2 + i*b3``
+
+and writes ``z[j]`` to position ``j``. After the last inverse stage the pencil
+is in natural order. The schedule names the inverse stages by pass: pass I2
+runs stage I2 and pass I3 runs stage I1.
+
+Middle pass
+-----------
+
+The last forward stage, the operator and the first inverse stage touch the same
+four positions, so they form one middle pass M. Butterfly ``b`` of M takes
+positions ``4*b + j``, which after F3 hold bins ``m + 16*j`` with
+``m = (b>>2) + 4*(b&3)``. For each of the four bins the lane multiplies both
+parts by the coefficient ``c`` (signed Q1.15):
+
+* ``re' = (re * c + 2**14) >>> 15``, and the same for the imaginary part.
+
+If the set is odd, the product is then multiplied by i as a swap and negate:
+``(re', im')`` becomes ``(-im', re')``. The inverse butterfly follows.
+
+Twiddle multiply
+----------------
+
+A twiddle ``w = wr + i*wi`` has signed Q1.15 parts. The product of ``a + i*b``
+is rounded once per part:
+
+* forward: ``re = (a*wr - b*wi + 2**14) >>> 15``, ``im = (a*wi + b*wr + 2**14) >>> 15``
+* conjugate (inverse passes): ``re = (a*wr + b*wi + 2**14) >>> 15``, ``im = (b*wr - a*wi + 2**14) >>> 15``
+
+Block scaling
+-------------
+
+The magnitude of a part ``v`` is measured as ``mag(v) = v`` for ``v >= 0`` and
+``-v - 1`` otherwise (the bitwise complement of a negative value). Every value
+written into the work buffer (load or pass output) is measured, and for each
+resident pencil the engine records the largest magnitude ``M`` over both parts
+of all 64 samples. The next pass of that pencil shifts every part it reads by
+
+* ``s = 0`` if ``M < T``, 1 if ``M < 2*T``, 2 if ``M < 4*T``, and 3 otherwise,
+
+where ``T`` is the threshold of that next pass: ``T_tw = 92672`` for F1, F2,
+I2 and I3, and ``T_mid = 65520`` for M. The shift is applied to both parts
+(``v >>> s``) before any other arithmetic of the pass, and ``s`` is added to
+the pencil's exponent accumulator. The unload applies no block shift.
+
+The thresholds follow from the worst growth of one pass per part. A twiddled
+pass grows a part by at most ``4*sqrt(2) = 5.66`` (four terms, then a rotation
+by a twiddle of magnitude at most 1), so ``5.66 * 92672 + 1 = 524233`` stays
+below ``2**19 = 524288``. The middle pass grows a part by at most 8, not 6 as
+first estimated: for coefficients ``(1, 1, 0, -1)`` on the four bins of one
+butterfly the combined forward, operator and inverse operation has a row sum
+of 8. ``8 * 65520 + 4 = 524164`` stays below the limit. A shift of 3 always
+suffices: a twiddled pass leaves at most 524233, which a shift of 3 brings to
+65529, and ``8 * 65530 + 4 = 524244`` is still in range. No in-range input can therefore overflow a 20-bit part, so the datapath has no
+saturation. Twiddle tables whose entries exceed magnitude 1 are outside this
+guarantee, and the result is then the 20-bit wrap of the exact value.
+
+Unload rounding
+---------------
+
+The last pass leaves 20-bit parts. They leave the engine rounded to 16 bits:
+``out = (v + 8) >>> 4``, clamped to 32767 (the only value that can exceed the
+range is ``(v + 8) >>> 4 = 32768``).
+
+Corner-turn rows and alignment
+------------------------------
+
+An x pencil that leaves the engine is a row of the plane, written into the
+corner-turn as 16-bit samples with its own output exponent ``e_row``. The row
+exponent store holds 64 entries for each of two planes. For each plane the
+corner-turn also keeps the largest row exponent ``e_max``.
+
+A y pencil is read from a complete plane. Every sample of row ``r`` is
+aligned to ``e_max`` by ``x >>> min(e_max - e_row[r], 15)``, and the y pencil
+is loaded with the exponent ``e_max``.
+
+Coefficient sets
+----------------
+
+The coefficient table holds 16 sets of 64 signed Q1.15 coefficients. The
+requirements' 12 sets (3 axes x 4 reference velocities) use sets 0 to 11 by
+convention, and sets 12 to 15 are usable as well. Every set also has a signed
+4-bit exponent (added to the pencil exponent in the middle pass) and an odd
+flag, both held in registers (the interface specification, section Register
+map). The header of every x pencil names its set for the x pass, and the
+header of row 0 of every plane names the set for the plane's y pass.
+
+Engine schedule
+===============
+
+Work buffer
+-----------
+
+The work buffer is four 1R1W 32 x 46 register files (macros 0 to 3), each with
+one read and one write port per cycle. It holds two resident pencils in the
+slots A and B. Sample ``n`` lies in macro ``(n2 + n1 + n0) mod 4`` at address
+``{slot, n2, n1}`` (slot A = 0). Bits [19:0] of a word hold the real part and
+bits [39:20] the imaginary part. Bits [45:40] are written as zero and never
+read.
+
+This placement puts the four positions of every butterfly of every stage, and
+every four consecutive samples, in four different macros.
+
+Events and the loop latency
+---------------------------
+
+The sequencer issues at most one event per cycle. An event reads four samples,
+one from each macro, and the engine writes four samples, one to each macro,
+exactly ``LOOP = 12`` cycles later. For a pass event the write goes to the
+positions that were read. Because every write follows its read by the same
+latency and every cycle has at most one read, no macro ever sees two writes in
+one cycle. This is checked by an assertion in the RTL. Every engine path
+(twiddled pass, middle pass, swap) has exactly this latency.
+
+Passes and slots
+----------------
+
+Each pass reads and writes all 64 samples in 16 cycles. A and B alternate
+16-cycle slots, so a pencil's next pass starts 32 cycles after its previous
+one started. The last write of a pass falls in cycle ``15 + 12 = 27`` and the
+block-scale decision is complete one cycle later, before the next pass of the
+same pencil reads in cycle 32.
+
+A round is a swap of both slots followed by ten pass slots in the order A-F1,
+B-F1, A-F2, B-F2, A-M, B-M, A-I2, B-I2, A-I3, B-I3 (160 cycles). Pass slots
+never stall. A twiddled forward pass and a twiddled inverse pass are always at
+least 32 cycles apart, so one set of three complex multipliers serves F1, F2,
+I2 and I3 without conflict, and the middle pass uses the lane multipliers.
+
+Swap
+----
+
+The swap moves the finished pair out and the next pair in. It consists of 16
+beats for slot A and then 16 beats for slot B. Beat ``c`` of a slot is one
+event that reads samples ``4c`` to ``4c+3`` of the finished pencil (the
+unload) and writes samples ``4c`` to ``4c+3`` of the new pencil into the same
+addresses 12 cycles later (the load). The unloaded samples leave the engine 3
+cycles after the beat, rounded, and the load samples must reach the engine 11
+cycles after the beat. A beat may unload only, load only, or both.
+
+Beats are elastic: the sequencer issues a beat only when its sources and
+destinations are ready (an ingress data beat, egress space, no bank conflict)
+and otherwise leaves the cycle empty. Because every write is tied to its
+beat's read, an empty cycle delays the rest of the swap and nothing else.
+
+Pair selection
+--------------
+
+An x pair K is rows 2K (slot A) and 2K+1 (slot B) of a plane, loaded from
+the NoC and unloaded into the corner-turn. A y pair K is columns 2K and 2K+1
+of a complete plane, loaded from the corner-turn and unloaded to the NoC. The
+corner-turn holds a read plane P (complete, being read by y pairs) and a
+write plane P+1 (being written by x pairs). The next pair is ready when:
+
+* x pair K of the write plane: the header of row 2K is at the ingress, and y
+  pair K of the read plane has been loaded (or there is no read plane);
+* y pair K of the read plane: all 64 rows of the plane have been written to
+  the corner-turn, and y pair K-1 has been loaded.
+
+When the passes of a round end, the sequencer starts a swap that unloads the
+resident pair and loads the next ready pair, preferring an x pair. If no pair
+is ready, the swap only unloads, and a later swap only loads. A write plane
+becomes the read plane once the old read plane is fully loaded and all its
+own rows are written.
+
+This gives the steady-state order y K, x K, y K+1, x K+1, so that x pair K
+is written in the swap after y pair K was read, into words that both reads of
+y pair K have freed. With no input, y rounds run alone and the last plane
+drains without a flush command. A stream's first plane runs x rounds alone.
+At a plane boundary the first y pair of the new plane needs rows 62 and 63,
+which the last x pair writes, so that swap only unloads and the next only
+loads (32 extra beats per plane).
+
+Cycle budget
+------------
+
+A round of two pencils takes 32 swap beats and 160 pass cycles (192 cycles,
+96 per pencil) plus the empty cycles of the swap. The target of 104 cycles per
+pencil leaves 16 cycles a round for header beats (one per pencil at ingress
+and at egress), bank-conflict cycles and the plane boundary (32 beats per 32
+rounds). The reference model counts every one of them (section Corner-turn
+schedule), and the testbench's sustained workload measures the total.
+
+Corner-turn
+===========
+
+Mapping
+-------
+
+The eight single-port 256 x 64 banks hold 2048 words. A plane is stored
+row-paired: logical word ``(r, k)`` (row 0-63, pair 0-31) holds samples
+``(r, 2k)`` in bits [31:0] and ``(r, 2k+1)`` in bits [63:32]. The rows of
+plane P+1 are written into the words that plane P's columns freed: row
+``2K+e`` pair ``j`` of plane P+1 goes to plane P's logical word
+``(32e + j, K)``. In address bits ``L = {r[5:0], k[4:0]}`` this is a left
+rotation of the 11-bit word address by five places per plane, so the physical
+address of a plane with rotation count ``rho`` (the plane count mod 11) is
+``p = rotl11(L, (5*rho) mod 11)``.
+
+Bank skew
+---------
+
+The bank of physical address ``p`` is ``bank[j] = XOR of p[i] over i in 0..10
+with i mod 3 = j`` (j = 0, 1, 2), and the word inside the bank is ``p[10:3]``.
+Because ``bank[2:0]`` contains ``p[2:0]``, the mapping is one to one.
+
+A swap beat reads four rows ``4c`` to ``4c+3`` of one column pair. Their
+logical bits ``r0`` and ``r1`` land on two neighbouring physical bit
+positions in every rotation, and neighbouring positions always fall into
+different classes mod 3, so the four reads always hit four different banks.
+
+Swap traffic and conflicts
+--------------------------
+
+In a swap that loads a y pair and unloads an x pair, every beat makes four
+reads and two writes. The reads are issued 7 cycles after the beat
+(``R_OFF``) and the writes 4 cycles after it (``W_OFF``), so a beat's writes
+meet the reads of the beat issued three cycles earlier. The sequencer issues a
+beat with writes only if its two write banks differ from the read banks of the
+beat issued three cycles before. Otherwise the cycle is left empty and counted
+as a conflict cycle. A beat's own two writes always differ in bank (they differ
+only in ``r0`` or ``k0``).
+
+Corner-turn schedule
+--------------------
+
+The reference model enumerates this schedule for all eleven rotations and
+every pair index, and reports the worst number of conflict cycles per y round.
+That figure is recorded in the section Results.
+
+Row exponent store
+------------------
+
+The store is 2 planes x 64 entries of 8 bits in flip-flops behind a clock
+gate, indexed by the plane's parity. Writing row 0 of a plane resets its
+``e_max``.
+
+Clocks, resets and modes
+========================
+
+====== ============ ========== ==========================================
+Clock  ``func``     ``shift``  Domain
+====== ============ ========== ==========================================
+clk_core 1.176 ns   10 ns      everything but the ring side of the ring
+                               node and the feedthrough
+clk_fab 1.000 ns    10 ns      feedthrough only
+clk_ring 10 ns      10 ns      ring side of the ring node
+====== ============ ========== ==========================================
+
+The three clocks are asynchronous. Each has its own active-low reset input,
+released through a two-stage synchronizer ``ksp_sync``. Flip-flops use a
+synchronous reset, because the kit's scan flip-flops have no reset pin. The
+synchronized reset is ORed into every clock-gate enable, so gated registers
+see reset edges too. ``noc_in_ready``, ``noc_out_valid`` and
+``ring_out_valid`` are ANDed with their domain's reset input, so they fall as
+soon as the reset input is asserted.
+
+Minimum reset lengths
+---------------------
+
+============= ===================================================================
+Reset         Minimum length and reason
+============= ===================================================================
+rst_core_n    4 clk_ring cycles (40 ns). The ring node must see a core reset
+              through its own two-stage synchronizer to clear its shadows and
+              cancel a transfer in flight. This also covers the core's own
+              synchronizer plus two core cycles.
+rst_ring_n    4 clk_ring cycles (40 ns), synchronizer depth plus two cycles.
+              The core side sees it within three core cycles.
+rst_fab_n     4 clk_fab cycles, synchronizer depth plus two cycles.
+============= ===================================================================
+
+The effect of each reset, alone and together, is given in the interface
+specification, section Resets.
+
+Crossings
+---------
+
+Every crossing is a two-stage synchronizer on a toggle handshake with held
+data, or a reset level synchronized into the other domain. The data paths are
+bounded by ``set_max_delay`` of one destination period.
+
+Scan
+----
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are 1 and every clock runs at 100 MHz. ``scan_mode`` also drives
+every clock gate's test enable and bypasses the reset synchronizers. Every
+flip-flop is replaced by its scan twin after synthesis and stitched by
+location into 16 chains that never mix clocks: chains 0 to 11 are ``clk_core``,
+12 to 14 are the west, mid-span and east feedthrough stages, and 15 is
+``clk_ring``. The scan outputs are gated low while ``scan_en`` is 0.
+
+Registers are grouped behind clock gates by unit and by enable: the engine
+pipeline (closed while no event is in flight), the row exponent store and the
+table staging. The feedthrough stages are not gated.
+
+Floorplan
+=========
+
+The die is 1.6:1, long side east to west. The core area is (synthesized cell
+area + 9,139 um2 of macros) / 0.52. The section Results gives the outline
+recomputed from the first synthesis. Bands from south to north:
+
+* Engine band: the twiddle table in the south-west corner (mirrored, pins
+  facing east) and the coefficient table in the south-east corner (pins facing
+  west), the twiddle multipliers and operator lanes beside them, the four
+  work-buffer macros in two facing pairs at the centre with the butterflies
+  between them, and ingress and egress along the south edge at the NoC pins.
+* Crossbar strip between the engine and the banks.
+* Bank band: the eight banks in one row of four facing pairs, pins into shared
+  channels that hold the bank registers.
+* Feedthrough lane: the north band, about 24 um high. The west and east stages
+  are fenced against the west and east edges and the mid-span stage in a
+  fence at the centre. Besides the feedthrough the lane holds only the ring
+  node (east end) and the reset synchronizers. The feedthrough pins use M4 and
+  M6 within the lane's height.
+
+Signals route on M2 to M7, and M8 and M9 carry power only. The grid has M1 and
+M2 followpins, straps on M5 to M9 and macro connections on M5 over the macros'
+M4 pins. It is fed at points on the M9 straps on a 40 um checkerboard
+alternating VDD and VSS. The static IR drop limit is 3% per rail, with 1.5 mW
+per bank or table macro and 0.5 mW per work-buffer macro at full load.
+
+Timing budgets
+==============
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and 10% on
+the macros, whose views are typical only. The twiddle and coefficient reads
+are issued a cycle ahead and registered beside the multipliers. The NoC ports
+have 470 ps outside each way, so every NoC input and output has a register at
+the port. The feedthrough's 500 ps in and out leave about 470 ps for each pin
+to stage wire, and the west-to-mid and mid-to-east runs are single fabric
+cycles.
+
+Unit interfaces
+===============
+
+The units are joined in ``ksp_slice`` by the signals below. Cycle ``t`` is the
+cycle in which an event's signals leave the sequencer's registers. The
+constants are in ``ksp_pkg``.
+
+=============== ===== =======================================================
+Constant        Value Meaning
+=============== ===== =======================================================
+``LOOP``        12    work-buffer write of an event after its read
+``UNLOAD_LAT``  3     unloaded beat at the engine's output, ``t + 3``
+``LOAD_LAT``    11    load beat at the engine's input, ``t + 11``
+``CT_R_OFF``    7     corner-turn bank reads driven in cycle ``t + 7``
+``CT_W_OFF``    4     corner-turn bank writes driven in cycle ``t + 4``
+=============== ===== =======================================================
+
+A beat of four samples is 128 bits in the NoC data-beat format (sample ``i``
+in bits ``[32i+31:32i]``, real part low) wherever it is 16 bits per part.
+
+Sequencer to engine (cycle ``t``)
+---------------------------------
+
+==================== ====== =====================================================
+Signal               Width  Meaning
+==================== ====== =====================================================
+``event_valid``      1      an event in this cycle
+``event_swap``       1      1 for a swap beat, 0 for a pass
+``event_slot``       1      slot A (0) or B (1)
+``event_pass``       3      0 F1, 1 F2, 2 M, 3 I2, 4 I3 (pass events)
+``event_index``      4      butterfly or beat number ``c``
+``event_unload``     1      swap beat reads out the resident pencil
+``event_load``       1      swap beat writes a new pencil at ``t + 12``
+``event_load_ct``    1      the load comes from the corner-turn, else the NoC
+``event_load_exp``   8      load exponent (with beat 0 of a load)
+``event_load_set``   4      coefficient set (with beat 0 of a load)
+==================== ====== =====================================================
+
+Engine outputs and inputs
+-------------------------
+
+==================== ====== ===== ===============================================
+Signal               Width  Dir   Meaning
+==================== ====== ===== ===============================================
+``unload_valid``     1      out   a rounded beat, cycle ``t + 3``
+``unload_first``     1      out   beat 0 of the pencil
+``unload_data``      128    out   samples ``4c`` to ``4c+3``
+``unload_exp``       8      out   output exponent, valid with every unload beat
+``load_noc_data``    128    in    from the ingress in cycle ``t + 11``
+``load_ct_data``     128    in    from the corner-turn in cycle ``t + 11``
+``set_config``       80     in    5 bits a set, set ``i`` in ``[5i+4:5i]``
+``table_write``      1      in    write pulse from the ring node (only when drained)
+``table_select``     1      in    0 twiddle, 1 coefficient
+``table_address``    6      in    table word
+``table_data``       256    in    table word data
+``engine_busy``      1      out   an event is in flight in the engine
+==================== ====== ===== ===============================================
+
+Sequencer and ingress
+---------------------
+
+==================== ====== ===== ===============================================
+Signal               Width  Dir   Meaning
+==================== ====== ===== ===============================================
+``header_valid``     1      in    the next pencil's header is parsed
+``header_exp``       8      in    its exponent
+``header_xset``      4      in    its x-pass set
+``header_yset``      4      in    its y-pass set
+``header_tag``       8      in    its plane tag
+``header_take``      1      out   consume the header (load beat 0 of an x pencil)
+``beat_available``   1      in    a data beat is buffered and not yet reserved
+``beat_reserve``     1      out   reserve one beat, delivered at ``t + 11``
+``holding``          1      in    hold is in force at a row-pair boundary
+==================== ====== ===== ===============================================
+
+Sequencer and egress
+--------------------
+
+==================== ====== ===== ===============================================
+Signal               Width  Dir   Meaning
+==================== ====== ===== ===============================================
+``egress_space``     1      in    room for one more beat and its header
+``egress_reserve``   1      out   an unload beat to the NoC was issued
+``egress_first``     1      out   with the reserve of beat 0: header fields follow
+``egress_column``    6      out   column index
+``egress_tag``       8      out   plane tag
+``egress_xset``      4      out   x set of the plane
+``egress_yset``      4      out   y set of the plane
+==================== ====== ===== ===============================================
+
+The egress takes ``unload_valid``, ``unload_first``, ``unload_data`` and
+``unload_exp`` from the engine when the unload goes to the NoC. It must accept
+every beat it reserved.
+
+Sequencer and corner-turn
+-------------------------
+
+==================== ====== ===== ===============================================
+Signal               Width  Dir   Meaning
+==================== ====== ===== ===============================================
+``ct_read``          1      out   a y load beat, reads at ``t + 7``
+``ct_read_half``     1      out   column ``2K`` (0) or ``2K+1`` (1)
+``ct_read_pair``     5      out   column pair ``K``
+``ct_read_beat``     4      out   rows ``4c`` to ``4c+3``
+``ct_read_rotation`` 4      out   rotation count of the read plane
+``ct_read_parity``   1      out   exponent store plane of the read plane
+``ct_write``         1      out   an x unload beat, writes at ``t + 4``
+``ct_write_row``     6      out   row ``2K+e``
+``ct_write_beat``    4      out   words ``2c`` and ``2c+1``
+``ct_write_rotation`` 4     out   rotation count of the write plane
+``ct_write_parity``  1      out   exponent store plane of the write plane
+``ct_exp_max``       16     in    ``e_max`` of parity 0 in [7:0], parity 1 in [15:8]
+==================== ====== ===== ===============================================
+
+The corner-turn takes the unload beat and exponent from the engine in cycle
+``t + 3``. It delivers ``load_ct_data`` aligned to ``e_max`` in ``t + 11``.
+
+Register block
+--------------
+
+The core side of ``ksp_ring_node`` holds the core registers and counters. It
+takes ``packet_accepted`` and ``packet_error`` pulses from the ingress,
+``packet_sent`` from the egress, ``conflict_stall`` and ``drained`` from the
+sequencer and ``holding`` from the ingress. It drives ``hold``, ``set_config``
+and the table write port.
+
+Results
+=======
+
+This section is filled from the runs recorded in runs/.

@@ -75,7 +75,9 @@ The ingress stream carries the rows of consecutive planes, 64 rows a plane,
 in order. The slice numbers rows by arrival and does not read the index field
 (it is carried for the NoC). A row's own ``xset`` selects its x-pass set and
 its ``exp`` is its exponent. The ``tag`` and ``yset`` of row 0 of each plane
-apply to the whole plane, and those fields of rows 1 to 63 are not read.
+apply to the whole plane, and those fields of rows 1 to 63 are not read. A repaired
+row 0 still supplies the plane's tag and yset, because its header is
+complete.
 
 A packet of the wrong length is repaired, counted and flagged:
 

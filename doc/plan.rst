@@ -295,9 +295,9 @@ Cycle budget
 
 A round of two pencils takes 32 swap beats and 160 pass cycles (192 cycles,
 96 per pencil) plus the empty cycles of the swap. The target of 104 cycles per
-pencil leaves 16 cycles a round for header beats (one per pencil at ingress
-and at egress), bank-conflict cycles and the plane boundary (32 beats per 32
-rounds). The reference model counts every one of them (section Corner-turn
+pencil leaves, on average over a plane, 16 cycles a round for header beats
+(one per pencil at ingress and at egress), bank-conflict cycles and the plane
+boundary (32 beats per plane of 64 rounds). The reference model counts every one of them (section Corner-turn
 schedule), and the testbench's sustained workload measures the total.
 
 Corner-turn

@@ -357,14 +357,14 @@ gate, indexed by the plane's parity. Writing row 0 of a plane resets its
 Clocks, resets and modes
 ========================
 
-====== ============ ========== ==========================================
-Clock  ``func``     ``shift``  Domain
-====== ============ ========== ==========================================
-clk_core 1.176 ns   10 ns      everything but the ring side of the ring
-                               node and the feedthrough
-clk_fab 1.000 ns    10 ns      feedthrough only
-clk_ring 10 ns      10 ns      ring side of the ring node
-====== ============ ========== ==========================================
+========== ========== ========== ==========================================
+Clock      func       shift      Domain
+========== ========== ========== ==========================================
+clk_core   1.176 ns   10 ns      everything but the ring side of the ring
+                                 node and the feedthrough
+clk_fab    1.000 ns   10 ns      feedthrough only
+clk_ring   10 ns      10 ns      ring side of the ring node
+========== ========== ========== ==========================================
 
 The three clocks are asynchronous. Each has its own active-low reset input,
 released through a two-stage synchronizer ``ksp_sync``. Flip-flops use a
@@ -549,22 +549,22 @@ every beat it reserved.
 Sequencer and corner-turn
 -------------------------
 
-==================== ====== ===== ===============================================
-Signal               Width  Dir   Meaning
-==================== ====== ===== ===============================================
-``ct_read``          1      out   a y load beat, reads at ``t + 7``
-``ct_read_half``     1      out   column ``2K`` (0) or ``2K+1`` (1)
-``ct_read_pair``     5      out   column pair ``K``
-``ct_read_beat``     4      out   rows ``4c`` to ``4c+3``
-``ct_read_rotation`` 4      out   rotation count of the read plane
-``ct_read_parity``   1      out   exponent store plane of the read plane
-``ct_write``         1      out   an x unload beat, writes at ``t + 4``
-``ct_write_row``     6      out   row ``2K+e``
-``ct_write_beat``    4      out   words ``2c`` and ``2c+1``
-``ct_write_rotation`` 4     out   rotation count of the write plane
-``ct_write_parity``  1      out   exponent store plane of the write plane
-``ct_exp_max``       16     in    ``e_max`` of parity 0 in [7:0], parity 1 in [15:8]
-==================== ====== ===== ===============================================
+===================== ====== ===== ===============================================
+Signal                Width  Dir   Meaning
+===================== ====== ===== ===============================================
+``ct_read``           1      out   a y load beat, reads at ``t + 7``
+``ct_read_half``      1      out   column ``2K`` (0) or ``2K+1`` (1)
+``ct_read_pair``      5      out   column pair ``K``
+``ct_read_beat``      4      out   rows ``4c`` to ``4c+3``
+``ct_read_rotation``  4      out   rotation count of the read plane
+``ct_read_parity``    1      out   exponent store plane of the read plane
+``ct_write``          1      out   an x unload beat, writes at ``t + 4``
+``ct_write_row``      6      out   row ``2K+e``
+``ct_write_beat``     4      out   words ``2c`` and ``2c+1``
+``ct_write_rotation`` 4      out   rotation count of the write plane
+``ct_write_parity``   1      out   exponent store plane of the write plane
+``ct_exp_max``        16     in    ``e_max`` of parity 0 in [7:0], parity 1 in [15:8]
+===================== ====== ===== ===============================================
 
 The corner-turn takes the unload beat and exponent from the engine in cycle
 ``t + 3``. It delivers ``load_ct_data`` aligned to ``e_max`` in ``t + 11``.
@@ -577,6 +577,56 @@ takes ``packet_accepted`` and ``packet_error`` pulses from the ingress,
 ``packet_sent`` from the egress, ``conflict_stall`` and ``drained`` from the
 sequencer and ``holding`` from the ingress. It drives ``hold``, ``set_config``
 and the table write port.
+
+Stream flags and corner-turn order
+----------------------------------
+
+``header_valid``, ``beat_available`` and ``egress_space`` already count a
+``header_take``, ``beat_reserve`` or ``egress_reserve`` asserted in the same
+cycle. Each flag therefore tells the sequencer whether an event in the next
+cycle is covered.
+
+The corner-turn depends on the order of its commands. The rows of a plane are
+written in order 0 to 63, and every y pencil is read as beats 0 to 15 in
+order, one pencil after the other. The row exponent store uses this to keep
+each plane as four rings of 16 entries (ring ``i`` holds rows ``4j+i``). A
+row write shifts its ring and a read beat turns the four rings of the read
+plane, so the store has no address decoder or read multiplexer. Each ring has
+its own clock gate, which gives eight gates for the store.
+
+Engine pipeline
+===============
+
+Every event passes the same stages, so the write-back of every event type
+falls in cycle ``t + 12``. Samples are held in position order from ``t + 1``
+to ``t + 11`` and in macro order only at the work buffer. A twiddle multiply
+or lane multiply takes two stages, the first reducing the Booth rows to a
+carry-save pair and the second adding it with the rounding constant. The block
+shift of a pass is decided in cycle ``t`` of its butterfly 0 from the largest
+magnitude of the slot, which is complete two cycles after the last write
+(cycle ``t + 14`` of the write).
+
+======== ==================== ==================== ==================== ====================
+Cycle    F1, F2               M                    I2, I3               Swap beat
+======== ==================== ==================== ==================== ====================
+t        read                 read                 read                 read if unload
+t+1      reorder, shift       reorder, shift       reorder, shift       reorder
+t+2      butterfly 1 of 2     butterfly 1 of 2     table read           round
+t+3      butterfly 2 of 2     butterfly 2 of 2     table field          unload beat out
+t+4      product rows         lane product rows    product rows
+t+5      product sum, round   lane round, odd      product sum, round
+t+6                           inverse 1 of 2       inverse 1 of 2
+t+7                           inverse 2 of 2       inverse 2 of 2
+t+8
+t+9
+t+10
+t+11     reorder to macros    reorder to macros    reorder to macros    load beat in, widen
+t+12     write                write                write                write if load
+======== ==================== ==================== ==================== ====================
+
+The twiddle or coefficient read is issued in ``t + 2`` for F1, F2 and M as
+well, and its field is registered beside the multipliers in ``t + 3``.
+
 
 Results
 =======

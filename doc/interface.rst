@@ -196,7 +196,8 @@ left half received. The rounds in flight finish and every resident pencil is unl
 STATUS holding is 1 from that boundary on. The sequencer goes on loading
 every pair that is ready (x pairs already received, y pairs of a complete
 plane), and drained is 1 once no pair is ready, no pencil is resident in the
-engine and no event is in flight. Tables may then be
+engine and no event is in flight. Drained is 0 while hold is 0, so a
+table is written only under hold and no packet can race the write. Tables may then be
 written. A plane that is only partly written stays in the corner-turn and
 continues after hold is released. Egress keeps sending while held.
 

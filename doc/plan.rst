@@ -298,7 +298,9 @@ A round of two pencils takes 32 swap beats and 160 pass cycles (192 cycles,
 pencil leaves, on average over a plane, 16 cycles a round for header beats
 (one per pencil at ingress and at egress), bank-conflict cycles and the plane
 boundary (32 beats per plane of 64 rounds). The reference model counts every one of them (section Corner-turn
-schedule), and the testbench's sustained workload measures the total.
+schedule), and the testbench's sustained workload measures the total. The figure counts
+engine pencils, so one egress column in steady state stands for two pencils
+(its own y pencil and one x pencil of the next plane).
 
 Corner-turn
 ===========

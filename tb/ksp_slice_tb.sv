@@ -847,12 +847,13 @@ module ksp_slice_tb;
     finish_stream(case_malformed > 0, 1'b0);
   endtask
 
-  // twelve planes in one stream take the corner-turn through all eleven rotations and back
+  // eighteen planes in one stream take the corner-turn rotation count around its eleven
+  // values and past the wrap of its four-bit field
   task automatic run_fullscale();
     power_on();
     use_case("fullscale");
     load_tables(1'b0);
-    stream_repeats = (12 + case_planes - 1) / case_planes;
+    stream_repeats = (18 + case_planes - 1) / case_planes;
     start_stream();
     finish_stream(1'b0, 1'b0);
   endtask
@@ -973,6 +974,7 @@ module ksp_slice_tb;
       ring_expect(unmapped[i], 32'h0, "unmapped address");
     end
     ring_expect(REG_RING_STATUS, 32'h0, "RING_STATUS after register accesses");
+    foreach (pattern[s]) ring_expect(REG_SET + 8'(s), {24'd0, pattern[s]}, "SET after unmapped writes");
 
     // other hop counts pass through, decremented, with the data word untouched
     foreach (hops[i]) begin

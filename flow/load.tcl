@@ -1,0 +1,67 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+# the kit's liberty has timing groups on some outputs
+suppress_message STA 1212
+suppress_message PPL 70
+
+# kit views for the given corners
+proc read_libraries {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach file [liberty_files $corner] {
+                read_liberty -corner $corner $file
+            }
+        }
+    } else {
+        foreach file [liberty_files [lindex $corners 0]] {
+            read_liberty $file
+        }
+    }
+}
+
+proc read_checkpoint {odb corners sdc} {
+    global kit
+    read_db $odb
+    read_libraries $corners
+    read_sdc $sdc
+    source $kit/rc/setRC.tcl
+}
+
+proc require {condition message} {
+    if {![uplevel 1 [list expr $condition]]} {
+        puts stderr "error: $message"
+        exit 1
+    }
+}
+
+proc microns {dbu} {
+    return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# every supply pin of every instance on VDD or VSS
+proc check_supplies {} {
+    set floating 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+                incr floating
+            }
+        }
+    }
+    require {$floating == 0} "$floating supply pins are not on VDD or VSS"
+}
+
+proc band {name} {
+    set property [odb::dbDoubleProperty_find [ord::get_db_block] band_$name]
+    require {$property ne "NULL"} "the database has no band edge $name"
+    return [$property getValue]
+}

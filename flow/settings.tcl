@@ -1,0 +1,91 @@
+# design and kit
+set design ksp_slice
+set kit build/kit
+set build build/$design
+set reports $build/reports
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# libraries
+# lvt is listed first, so synthesis takes flops and the clock tree takes buffers from it
+set flavours {L R}
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_32x46}
+
+proc liberty_files {corner} {
+    global kit flavours macro_masters
+    set stamps {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122 SEQ 220123}
+    set files {}
+    foreach flavour $flavours {
+        foreach {group stamp} $stamps {
+            lappend files $kit/lib/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${stamp}.lib
+        }
+    }
+    foreach master $macro_masters {
+        lappend files $kit/lib/$master.lib
+    }
+    return $files
+}
+
+set lef_files [list $kit/lef/asap7_tech_1x_201209.lef \
+    $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+foreach master $macro_masters {
+    lappend lef_files $kit/lef/$master.lef
+}
+
+# synthesis
+set synth_period 1176
+set synth_keep_modules {ksp_fft_engine* ksp_corner_turn* ksp_ingress* ksp_egress* ksp_sequencer* ksp_ring_node* ksp_feedthrough*}
+set synth_keep_min_cost 2000
+set dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFHQNx3_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *_ASAP7_75t_SL}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# floorplan
+set core_utilization 0.52
+set die_aspect 1.6
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+set lane_height 24.0
+set lane_gap 6.0
+set crossbar_height 5.0
+set macro_halo 1.0
+set bank_channel 12.0
+set work_buffer_channel 24.0
+set fence_density 0.45
+set ring_node_density 0.55
+set tap_distance 25
+
+# pins
+set edge_layer_vertical M5
+set edge_layer_horizontal {M4 M6}
+set noc_pin_pitch 0.384
+
+# power grid
+set bump_pitch 40.0
+
+# placement
+set place_density 0.62
+set core_chain_count 12
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2}
+
+# corners of each stage
+set place_corners {SS}
+
+# power grid straps: layer {width spacing pitch offset}
+set straps {
+    M5 {0.12 0.072 10.8 2.7}
+    M6 {0.288 0.096 10.8 2.7}
+    M7 {0.544 0.16 10.8 5.4}
+    M8 {2.0 1.0 10.0 2.0}
+    M9 {2.0 1.0 10.0 2.0}
+}
+set macro_strap_pitch 2.4
+set place_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFHQNx3_ASAP7_75t_*}
+set place_pad 1
+set place_repair_timing 1
+
+# routing, for the later stages
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}

@@ -1,0 +1,30 @@
+source flow/load.tcl
+
+read_db $build/3_place.odb
+set block [ord::get_db_block]
+
+# a bank turned away from its channel
+foreach inst [$block getInsts] {
+    if {[string match *u_corner_turn*g_bank*0*u_sram* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
+
+# a noc pin on the north edge
+set die [$block getDieArea]
+set pin [lindex [[$block findBTerm noc_in_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] / 4}] [expr {[$die yMax] - 400}] [expr {[$die xMax] / 4 + 24}] [$die yMax]
+
+# chain 3 cut after its first flop
+set first [lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0]
+set flop [$first getInst]
+[$flop findITerm QN] disconnect
+
+file mkdir $build/faults
+write_db $build/faults/3_place.odb

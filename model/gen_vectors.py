@@ -109,6 +109,30 @@ def scaled_to_limit(values, tables, set_index, watched_pass):
     return best[1]
 
 
+def middle_threshold_pencil(rng, tables, value):
+    """Pencil whose only large F2 output is one part equal to value."""
+    residue = rng.randrange(4)
+    imaginary = rng.random() < 0.5
+    samples = [(rng.randint(-200, 200), rng.randint(-200, 200)) for _ in range(km.POINTS)]
+
+    # loads and F1 outputs stay below T_tw, so position residue after F2 holds
+    # 4 times the sum of the samples at residue mod 4
+    total = value // 4
+    parts = [total // 16 + 1] * (total % 16) + [total // 16] * (16 - total % 16)
+    rng.shuffle(parts)
+    for j, part in enumerate(parts):
+        real, imag = samples[residue + 4 * j]
+        samples[residue + 4 * j] = (real, part) if imaginary else (part, imag)
+
+    data = [(real << 2, imag << 2) for real, imag in samples]
+    output = km.forward_pass(km.forward_pass(data, 1, tables), 2, tables)
+    peak = output[residue][1 if imaginary else 0]
+    second = sorted(km.magnitude(part) for sample in output for part in sample)[-2]
+    if peak != value or second >= km.magnitude(value) // 2:
+        raise ValueError(f"F2 output {peak} for {value}, next largest magnitude {second}")
+    return samples
+
+
 # rows and packets
 
 def plane_rows(rng, samples, exponents, xsets, tag, yset, first_index=0):
@@ -211,6 +235,12 @@ def fullscale_pencils(rng, tables, set_index, variant):
             target = middle_worst(butterfly, bins, tables.set_odd(set_index), phase)
             pencils.append(scaled_to_limit(pencil_for(target, 2), tables, set_index, "M"))
 
+    # the largest magnitude before M at each of its thresholds (a part of B) and
+    # just below (a part of -B measures B - 1)
+    for boundary in (km.THRESHOLD_MIDDLE, 2 * km.THRESHOLD_MIDDLE, 4 * km.THRESHOLD_MIDDLE):
+        for sign in (1, -1):
+            pencils.append(middle_threshold_pencil(rng, tables, sign * boundary))
+
     # full-scale tones and sign patterns
     frequency = 1
     while len(pencils) < km.ROWS - 16:
@@ -270,9 +300,9 @@ def case_malformed():
         rows += plane_rows(rng, samples, exponents, [0] * km.ROWS, 0x60 + plane, 1)
 
     # data beats kept (0 is header only) or extra beats sent
-    short = {3: 5, 40: 1, 64 + 1: 15, 64 + 31: 8}
+    short = {3: 5, 40: 1, 64 + 1: 15, 64 + 13: 3, 64 + 31: 8, 64 + 47: 12, 64 + 57: 14}
     long = {17: 2, 63: 5, 64 + 0: 1}
-    header_only = {10}
+    header_only = {10, 64 + 22}
     ingress = []
     for number, row in enumerate(rows):
         beats = km.packet_beats(row)

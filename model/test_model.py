@@ -132,6 +132,15 @@ def test_growth_bounds_fullscale():
     assert largest > 8 * 65000, "middle pass not driven near its bound"
 
 
+def test_middle_thresholds_fullscale():
+    traces = stream_traces(gen_vectors.case_fullscale())
+    before_middle = {trace.maxima[km.PASSES.index("M")] for trace in traces}
+    for boundary in (km.THRESHOLD_MIDDLE, 2 * km.THRESHOLD_MIDDLE, 4 * km.THRESHOLD_MIDDLE):
+        assert {boundary - 1, boundary} <= before_middle, f"no pencil at the M threshold {boundary}"
+    assert km.block_shift(km.THRESHOLD_MIDDLE - 1, km.THRESHOLD_MIDDLE) == 0
+    assert km.block_shift(km.THRESHOLD_MIDDLE, km.THRESHOLD_MIDDLE) == 1
+
+
 def test_growth_bounds_random():
     check_growth(stream_traces(gen_vectors.case_random()) + stream_traces(gen_vectors.case_workload()))
 
@@ -208,7 +217,7 @@ def test_packet_repair():
 def test_malformed_case():
     case = gen_vectors.case_malformed()
     result = km.run_stream(case.ingress, case.tables())
-    assert result.malformed == 8
+    assert result.malformed == 12
     assert len(result.pencils) == 2 * km.ROWS
     assert len(result.egress) == 2 * km.ROWS * (km.BEATS + 1)
     assert len(case.ingress) != len(result.egress)

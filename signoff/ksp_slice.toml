@@ -1,4 +1,4 @@
-include = "signoff/ksp_slice.limits.toml"
+include = ["signoff/ksp_slice.limits.toml", "signoff/ksp_slice.power.toml"]
 design = "design.json"
 patience = 4
 

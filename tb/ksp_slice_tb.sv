@@ -896,7 +896,10 @@ module ksp_slice_tb;
     use_case("malformed");
     if (case_malformed == 0) fail("the malformed case has no malformed packet");
     load_tables(1'b0);
-    set_stream_mode(25, 80, 0);
+
+    // slow egress paces the swaps of the second plane, so that the padding of a
+    // short packet has to wait for room in a full beat buffer
+    set_stream_mode(25, 15, 0);
     start_stream();
     finish_stream(1'b1, 1'b0);
 

@@ -53,15 +53,23 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*
 set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# scan ports, idle in this mode, each on its chain's clock
+# scan ports, idle in this mode, each on its chain's clock with the shift mode's share of the period
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11}
 set_input_delay {*}$core_outside 0 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_outside 0 [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
-set_output_delay {*}$core_outside 0 [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
-set_input_delay {*}$fab_outside 0 [get_ports {scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay {*}$fab_outside 0 [get_ports {scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$ring_outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_outside 0 [get_ports {scan_out[15]}]
+set core_scan_in [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
+set_input_delay {*}$core_outside -max 471 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 471 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fab_outside -max 400 [get_ports {scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay {*}$fab_outside -max 400 [get_ports {scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]

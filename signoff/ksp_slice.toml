@@ -32,3 +32,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and the scan output gates are added after synthesis by the scan script"
+
+# scan ports are idle in func (scan_en and scan_mode held at 0) and keep the shift mode's share of their clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]

@@ -4,6 +4,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/engine
 build=$root/build/unit_engine
+mkdir -p "$build"
 threads=${THREADS:-4}
 
 verilator --binary --timing --assert --timescale 1ns/1ps -j "$threads" --Mdir "$build/obj" \

@@ -352,9 +352,12 @@ That figure is recorded in the section Results.
 Row exponent store
 ------------------
 
-The store is 2 planes x 64 entries of 8 bits in flip-flops behind a clock
-gate, indexed by the plane's parity. Writing row 0 of a plane resets its
-``e_max``.
+The store is 2 planes x 64 entries of 8 bits in flip-flops, indexed by the
+plane's parity. Writing row 0 of a plane resets its ``e_max``. Because rows
+are written in order and every y pencil is read as beats 0 to 15, each plane
+is kept as four shift rings of 16 entries (ring ``i`` holds rows ``4j+i``),
+each behind its own clock gate, so the store needs no address decoder or read
+multiplexer (section Unit interfaces).
 
 Clocks, resets and modes
 ========================
@@ -633,4 +636,38 @@ well, and its field is registered beside the multipliers in ``t + 3``.
 Results
 =======
 
-This section is filled from the runs recorded in runs/.
+Outline
+-------
+
+The first synthesis of the full design (run 001 in runs/) gave 10,067 um2 of
+cell area, so the core area is ``(10,067 + 9,139) / 0.52 = 36,934 um2``. At
+1.6:1 and with 1.08 um between the die edge and the core this gives:
+
+============================ ==========================================
+Figure                       Value
+============================ ==========================================
+die                          245.808 x 153.630 um (37,764 um2)
+core                         243.648 x 151.470 um
+starting utilization         52.0% (cells and macros over the core)
+engine band                  1.1 to 75.3 um
+crossbar strip               75.3 to 80.3 um
+bank band                    80.3 to 122.3 um
+feedthrough lane             128.6 to 152.6 um
+============================ ==========================================
+
+The engine band is taller than the architecture's 62 um because the cell area
+is 44% above its estimate, most of it in the engine's product trees.
+
+Power grid
+----------
+
+The followpins on M1 and M2 are 0.018 um wide. The straps are 0.12 um on M5,
+0.288 um on M6 and 0.544 um on M7, all at a 10.8 um pitch, and 2.0 um on M8
+and M9, 1.0 um apart, at a 10 um pair pitch (2.0 um is the widest that the
+grid generator accepts on these layers). The macros join on their own M5
+straps at a 2.4 um pitch. With about 81 mA drawn (17 mW of macros and about
+40 mW of logic at 0.7 V) over 12 feed points of each rail, each point serves
+about 7 mA. A hand estimate with 0.4 ohm a square on M7 to M9 gives about
+7.5 mV (1.1%) of spreading in the top mesh and 2.4 mV (0.3%) in M5 to M7, so
+about 1.5% of the 3% budget. This is an estimate, and static IR drop has not
+yet been analyzed on the layout.

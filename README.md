@@ -18,14 +18,14 @@ routing, GDS and a full sign-off run are the next work.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +83 ps at placement (estimated parasitics, ideal clocks) | runs/001, commit ee2b766 |
+| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +83 ps (8 threads) and +26 ps (6 threads) at placement, estimated parasitics, ideal clocks | runs/001 (ee2b766), runs/002 (94329a7) |
 | Fabric clock | 1.0 ns | met at placement | runs/001 |
 | Sustained throughput | at most 104 cycles per pencil | 102.5 (bench `workload`) | `make function` |
 | Reference model budget | at most 104 | 99.6 cycles per pencil, worst 18 conflict cycles per y round | model/report.txt |
 | Placed instances | about 50,000 | 76,270 cells and 4,429 taps | runs/001 |
 | Outline | 1.6:1 at 52% starting utilization | 245.808 x 153.630 um, 52.04% | runs/001 |
 | SLVT instances | 0 | 0 (netlist and layout, placement) | runs/001 |
-| RVT / LVT mix | recorded | 68.5% / 31.5% of 76,270 cells | runs/001 |
+| RVT / LVT mix | recorded | 68.5% / 31.5% of 76,270 cells (run 001), 62.2% / 37.8% (run 002) | runs/001, runs/002 |
 | Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | `make function` |
 | Bench coverage | 90% lines and branches | 99.8% lines, 98.5% branches | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make function` |

@@ -104,6 +104,7 @@ function:
 ci: model-test unit-test function ci-place early
 
 -include flow/back_end.mk
+include scripts/netlist_checks.mk
 
 # the bump points that the power grid stage placed, as the sign-off configuration reads them
 .PHONY: power-sources

@@ -133,11 +133,16 @@ module ksp_egress (
   always_ff @(posedge clk) begin
     if (reset) begin
       noc_out_valid <= 1'b0;
+      noc_out_last <= 1'b0;
       position <= '0;
       packet_sent <= 1'b0;
     end else begin
       if (out_free)
         noc_out_valid <= send_header | send_data;
+      if (send_header)
+        noc_out_last <= 1'b0;
+      else if (send_data)
+        noc_out_last <= position == 5'd16;
       if (send_header)
         position <= 5'd1;
       else if (send_data)
@@ -149,10 +154,8 @@ module ksp_egress (
   always_ff @(posedge clk) begin
     if (send_header) begin
       noc_out_data <= {96'd0, header};
-      noc_out_last <= 1'b0;
     end else if (send_data) begin
       noc_out_data <= entries[read_pointer];
-      noc_out_last <= position == 5'd16;
     end
   end
 

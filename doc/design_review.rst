@@ -75,7 +75,7 @@ Bench runs are named as in design.json (``test=NAME``).
        handshake outputs are ANDed with the reset input, and every reset
        has a stated minimum length.
      - Runs ``reset_core``, ``reset_ring`` and ``reset_all``, and the
-       four-state reset simulation of ``make signoff``.
+       four-state reset simulation of the netlist (``make reset-xcheck``).
    * - R8
      - A ring read cannot fetch a core register in one ring cycle: the
        round trip through two synchronizers is about 23.5 ns.

@@ -11,8 +11,10 @@ SLVT mask, at 850 MHz on the core clock, with 14 SRAM macros.
 ![placed ksp_slice](doc/images/ksp_slice_place.png)
 
 The block is **not signed off**. The RTL is complete at full size and passes
-its bench, and the flow reaches placement with setup met. Clock trees,
-routing, GDS and a full sign-off run are the next work.
+its bench, and the flow reaches placement with setup met. The clock trees are
+built and repaired (setup +24.7 ps, hold +7.9 ps on estimated parasitics), but
+routing is congested at the east end of the feedthrough lane and did not
+converge, so there is no GDS and no full sign-off run yet (runs/).
 
 ## Targets and results
 
@@ -30,7 +32,10 @@ routing, GDS and a full sign-off run are the next work.
 | Bench coverage | 90% lines and branches | 99.8% lines, 98.5% branches | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make function` |
 | Static IR drop | 3% per rail | not measured yet | |
-| Hold at FF, DRC, LVS, antennas | clean | not run yet | |
+| Hold at FF | clean | +7.9 ps after the clock tree (estimated parasitics), -204 ps at global route | runs/ |
+| DRC, LVS, antennas | clean | not run yet | |
+| Scan flush through 16 chains | every chain shifts | fails: every scan_out has two drivers in the placed netlist | signoff/pending |
+| Four-state reset | no control output X | noc_out_last was X; fixed in the RTL, not yet rerun on a netlist | signoff/pending |
 
 ## Layout of the repository
 
@@ -66,13 +71,20 @@ It runs the model tests, the unit tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its
 checks, and `signoff run --early` on the placed database. Other targets:
 `make vectors` regenerates tests/cases from the model, `make model-report`
-the schedule report, and `make place` the flow up to placement. Builds go to
+the schedule report, `make place` the flow up to placement, `make cts route
+finish gds` the later stages, and `make scan-flush reset-xcheck` the
+project's own netlist checks. Builds go to
 build/, which may be a link to a cache folder.
 
 ## Open items
 
-- Clock-tree synthesis, routing, GDS, the hand-off views and a full sign-off
-  run are not done yet.
+- Routing does not converge: global route leaves 1,878 overflows at the east
+  end of the feedthrough lane, where the ring node and the east stage fences
+  share the last 65 um, and setup reads -1,410 ps on global-route parasitics.
+  The lane needs to be re-floorplanned before GDS, the hand-off views and a
+  full sign-off run.
+- The scan stitching leaves a synthesis tie-low driving each scan output
+  beside the scan AND gate (signoff/pending).
 - Two operator lanes (`LANES` = 2) are accepted by the requirements but not
   implemented, and elaboration stops on any value but 4.
 - The cell count is about 50% above the plan, mostly in the engine's product

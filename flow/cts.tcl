@@ -1,0 +1,197 @@
+source flow/load.tcl
+source flow/settings_back_end.tcl
+
+read_checkpoint $build/3_place.odb $back_end_corners $func_sdc
+set block [ord::get_db_block]
+set_dont_use $place_dont_use
+set_wire_rc -clock -layer $cts_wire_layer
+
+set placed_before {}
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] 1
+}
+
+# macro clock pins
+# the tree builder puts the SRAMs on a macro tree of their own that arrives well ahead of the registers,
+# so their clock pins are taken off before the tree and hung on register leaves after it
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            lappend macro_clocks $iterm [[$iterm getNet] getName]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
+
+# clock trees
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
+    -sink_clustering_max_diameter $cts_sink_cluster_diameter \
+    -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# register leaves of a tree, up to its clock gates
+proc register_leaves {root_net} {
+    set leaves {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set has_register 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+                set has_register 1
+            }
+        }
+        if {$has_register} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getAvgXY]
+        }
+    }
+    return {}
+}
+
+# macro clock pins on the nearest register leaf
+# an SRAM clock pin is 25 fF, so each macro gets a buffer of its own fed from the net above the nearest leaf buffer.
+# That keeps it at the depth of the registers without loading the leaf.
+set macro_buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
+set macro_buffers {}
+foreach {iterm root} $macro_clocks {
+    set inst [$iterm getInst]
+    if {[dict exists $macro_buffers [$inst getName]]} {
+        $iterm connect [dict get $macro_buffers [$inst getName]]
+        continue
+    }
+    set best ""
+    set best_distance 0
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach leaf [register_leaves [$block findNet $root]] {
+        lassign [driver_location $leaf] found x y
+        if {!$found} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    require {$best ne ""} "no register leaf of $root for [$inst getName]"
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set index [dict size $macro_buffers]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    $iterm connect $net
+    dict set macro_buffers [$inst getName] $net
+    puts [format "cts: %s clocked from %s, its leaf buffer %.1f um away" [$inst getName] [$parent getName] [microns $best_distance]]
+}
+
+# new cells into the fence of their neighbours
+# clock and repair buffers join no group, so one that only serves a fenced stage is added to that fence before legalizing
+proc adopt_new_cells {} {
+    global placed_before
+    set block [ord::get_db_block]
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed_before [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                set group [$neighbour getGroup]
+                dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
+            }
+            if {[llength [$net getBTerms]]} {
+                dict set groups port NULL
+            }
+        }
+        if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ni {none port}} {
+            [lindex [dict values $groups] 0] addInst $inst
+            incr adopted
+        }
+    }
+    return $adopted
+}
+
+puts "cts: [adopt_new_cells] tree cells placed in their fence"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# tree reports, ideal constraints still in force
+sta::redirect_file_begin $reports/4_cts_tree.txt
+report_clock_skew -setup
+report_clock_skew -hold
+sta::redirect_file_end
+
+# propagated clocks and the port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+puts "cts: before repair, setup [worst_slack -max] ps (tns [total_negative_slack -max]), hold [worst_slack -min] ps"
+sta::redirect_file_begin $reports/4_cts_before_repair.txt
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_checks -path_delay max -group_path_count 1 -digits 1
+sta::redirect_file_end
+
+# repair
+# case analysis holds the scan enable and scan mode constant here, so repair_design would leave their
+# fanout of over 10,000 pins unbuffered. The constants are lifted while it runs.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+
+# hold
+# the delay cells are freed for hold only, since one of them replaces several buffers on a scan hop
+unset_dont_use $hold_delay_cells
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "cts: hold repair stopped, $message"
+}
+set_dont_use $hold_delay_cells
+puts "cts: [adopt_new_cells] repair cells placed in their fence"
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/4_cts_check.txt
+estimate_parasitics -placement
+check_supplies
+
+write_db $build/4_cts.odb
+
+# reports
+sta::redirect_file_begin $reports/4_cts_skew.txt
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_min_period
+sta::redirect_file_end
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/4_cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 >> $reports/4_cts_paths.txt
+sta::redirect_file_begin $reports/4_cts_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+report_design_area
+puts "cts: setup [worst_slack -max] ps (tns [total_negative_slack -max]), hold [worst_slack -min] ps (tns [total_negative_slack -min])"

@@ -1,0 +1,32 @@
+# corners of the back end
+# setup binds at SS and hold at FF, so both are loaded wherever timing is repaired
+set back_end_corners {SS FF}
+set func_sdc constraints/ksp_slice.func.sdc
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_sink_cluster_size 20
+set cts_sink_cluster_diameter 40
+set cts_macro_buffer BUFx12_ASAP7_75t_L
+set macro_clock_pins {clk rclk wclk}
+
+# repair after the tree, in ps
+set setup_margin 0
+set hold_margin 10
+set repair_tns_percent 100
+set hold_buffer_percent 15
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# global route
+set layer_adjustment {M2 0.2 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set congestion_iterations 20
+set route_repair_timing 0
+
+# detailed route
+set droute_end_iteration 12
+
+# finish
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set physical_cell_patterns {TAPCELL_* FILLER*}

@@ -1,6 +1,6 @@
 run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells,design_area_um2,record
 001,2026-12-23,ee2b766,place,83.0,0.0,-9.3 (ideal clocks),n/a,n/a,76270,20138,runs/001_trial_placement.rst
 002,2026-12-23,94329a7,place (make ci in a clean clone THREADS=6),25.9,0.0,-9.3 (ideal clocks),n/a,n/a,76497,see log,runs/002_ci_clean_clone.rst
-003,2026-12-23,(this commit),cts,24.7,0.0,7.9 (SS and FF loaded; 4096 hold cells),n/a,n/a,see record,20893 (57%),runs/003_clock_tree.rst
-004,2026-12-23,(this commit),global route,-1410.3,-152217,-203.6,1878,n/a,see record,n/a,runs/004_global_route.rst
-005,2026-12-23,(this commit),detailed route iteration 0 (not converged),n/a,n/a,n/a,1878,44840,see record,n/a,runs/005_detailed_route.rst
+003,2026-12-23,3859836,cts,24.7,0.0,7.9 (SS and FF loaded; 4096 hold cells),n/a,n/a,see record,20893 (57%),runs/003_clock_tree.rst
+004,2026-12-23,3859836,global route,-1410.3,-152217,-203.6,1878,n/a,see record,n/a,runs/004_global_route.rst
+005,2026-12-23,3859836,detailed route iteration 0 (not converged),n/a,n/a,n/a,1878,44840,see record,n/a,runs/005_detailed_route.rst

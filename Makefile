@@ -2,7 +2,8 @@ THREADS ?= 8
 DESIGN_JSON ?= design.json
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad -no_init -exit
-BUILD := build/ksp_slice
+BUILD ?= build/ksp_slice
+export BUILD_DIR := $(BUILD)
 LOGS := $(BUILD)/logs
 KIT := build/kit/manifest.json
 

@@ -33,3 +33,35 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	    -rd in_def=$(BUILD)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
 	    -rd tech_file=build/kit/klayout/asap7.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 	@grep -E "^\[(ERROR|WARNING)\]" $(LOGS)/6_gds.log || true
+
+# hand-off views: LEF, netlist, SDC and GDS, then Liberty and SPEF one corner a session
+.PHONY: views final-checks routed-image signoff
+
+views: $(BUILD)/6_final.gds
+	$(call run,$(OPENROAD) flow/views.tcl,7_views)
+	$(call run,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl,7_views_SS)
+	$(call run,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl,7_views_FF)
+	@ls $(BUILD)/views
+
+# the project's own checks of the routed block, beside the sign-off command
+final-checks: $(BUILD)/6_final.odb
+	$(call run,CHECK_CORNER=SS $(OPENROAD) scripts/final_checks.tcl,final_checks_SS)
+	@grep "^final_checks:" $(LOGS)/final_checks_SS.log
+	$(call run,CHECK_CORNER=FF $(OPENROAD) scripts/final_checks.tcl,final_checks_FF)
+	@grep "^final_checks:" $(LOGS)/final_checks_FF.log
+	$(PYTHON) scripts/check_vt.py $(BUILD)/6_final.v $(BUILD)/6_final.def
+	$(MAKE) scan-flush NETLIST=$(BUILD)/6_final.v SCAN_CHAINS=$(BUILD)/scan_chains.txt
+	$(MAKE) reset-xcheck NETLIST=$(BUILD)/6_final.v
+
+routed-image: $(BUILD)/6_final.odb flow/image.py
+	$(call run,$(PYTHON) flow/image.py $(BUILD)/6_final.def $(BUILD)/6_final.png,6_image)
+
+# the whole level from a clean build to GDS, the sign-off command in both modes and every corner, and the own checks
+# every step runs even when an earlier check fails, and the target fails if any did
+signoff:
+	$(MAKE) clean-build
+	$(MAKE) ci-place cts route finish gds views
+	status=0; \
+	signoff run signoff/ksp_slice.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status

@@ -166,24 +166,34 @@ proc fence_width {pattern density} {
     set width [expr {[area_of $pattern] * $scan_growth / ($density * $lane_height)}]
     return [expr {ceil($width / $site_width) * $site_width}]
 }
-set west_width [fence_width {u_feedthrough.west_*} $fence_density]
+set west_width [fence_width {u_feedthrough.west_*} $edge_fence_density]
 set mid_width [fence_width {u_feedthrough.mid_*} $fence_density]
-set east_width [fence_width {u_feedthrough.east_*} $fence_density]
+set east_width [fence_width {u_feedthrough.east_*} $edge_fence_density]
 set ring_width [expr {ceil(([area_of {u_ring_node.*}] + [area_of {u_reset_sync_ring.*}]) * $scan_growth / ($ring_node_density * $lane_height))}]
 set mid_left [expr {round(($centre_x - $mid_width / 2) / $site_width) * $site_width}]
 set mid_right [expr {$mid_left + $mid_width}]
 set east_left [expr {$core_right - $east_width}]
-set ring_left [expr {$east_left - $ring_width}]
-require {$ring_left > $mid_right} "the ring node does not fit in the lane"
+
+# the ring node abuts the east stage, or stands ring_node_gap east of the mid-span stage
+if {$ring_node_gap < 0} {
+    set ring_left [expr {$east_left - $ring_width}]
+} else {
+    set ring_left [expr {round(($mid_right + $ring_node_gap) / $site_width) * $site_width}]
+}
+set ring_right [expr {$ring_left + $ring_width}]
+require {$ring_left > $mid_right && $ring_right <= $east_left} "the ring node does not fit in the lane"
 
 fence ft_west $core_left [expr {$core_left + $west_width}] $lane_bottom $core_top {u_feedthrough.west_*}
 fence ft_mid $mid_left $mid_right $lane_bottom $core_top {u_feedthrough.mid_*}
 fence ft_east $east_left $core_right $lane_bottom $core_top {u_feedthrough.east_*}
-fence ring_node $ring_left $east_left $lane_bottom $core_top {u_ring_node.* u_reset_sync_ring.*}
+fence ring_node $ring_left $ring_right $lane_bottom $core_top {u_ring_node.* u_reset_sync_ring.*}
 set rest [odb::dbRegion_create $block lane]
 $rest setRegionType EXCLUSIVE
 odb::dbBox_create $rest [dbu [expr {$core_left + $west_width}]] [dbu $lane_bottom] [dbu $mid_left] [dbu $core_top]
 odb::dbBox_create $rest [dbu $mid_right] [dbu $lane_bottom] [dbu $ring_left] [dbu $core_top]
+if {$ring_right < $east_left} {
+    odb::dbBox_create $rest [dbu $ring_right] [dbu $lane_bottom] [dbu $east_left] [dbu $core_top]
+}
 set rest_group [odb::dbGroup_create $rest lane]
 set rest_count 0
 foreach inst [$block getInsts] {
@@ -241,7 +251,7 @@ set scan_pins [concat scan_en scan_mode [lreverse [bus scan_in 15]] [lreverse [b
 pin_row $scan_pins north [expr {$core_left + $west_width + 2}] [expr {$core_left + $west_width + 2 + [llength $scan_pins] * $noc_pin_pitch}] $edge_layer_vertical
 pin_row {clk_fab rst_fab_n} north [expr {$centre_x - 1}] [expr {$centre_x + 1}] $edge_layer_vertical
 set ring_pins [concat clk_ring rst_ring_n ring_in_valid [lreverse [bus ring_in_data 31]] ring_out_valid [lreverse [bus ring_out_data 31]]]
-pin_row $ring_pins north $ring_left $east_left $edge_layer_vertical
+pin_row $ring_pins north $ring_left $ring_right $edge_layer_vertical
 
 # west and east: bit k of ft_in faces bit k of ft_out, alternating M4 and M6 within the lane
 set ft_in [concat [lreverse [bus ft_in_data 511]] [lreverse [bus ft_in_ctrl 31]]]

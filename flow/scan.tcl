@@ -240,7 +240,8 @@ proc stitch_chains {core_chain_count enable_net chain_file} {
     close $report
 }
 
-# a tie cell or buffer whose output nothing reads any more
+# a tie cell or buffer whose output nothing reads any more, and the ties behind such a buffer
+# The old net keeps the port's name, so a driver left on it would be written as a second driver of the port.
 proc remove_dead_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -250,21 +251,33 @@ proc remove_dead_driver {net} {
     if {[llength [$net getBTerms]] > 0} {
         return
     }
+    set inputs {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
-            set others 0
-            foreach term [$inst getITerms] {
-                if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [$term getNet] ne $net} {
-                    incr others
-                }
-            }
-            if {$others == 0} {
-                odb::dbInst_destroy $inst
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(TIE(HI|LO)|BUFx)} $master]} {
+            continue
+        }
+        set others 0
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [$term getNet] ne $net} {
+                incr others
             }
         }
+        if {$others > 0} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                lappend inputs [$term getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
     }
     if {[llength [$net getITerms]] == 0} {
         odb::dbNet_destroy $net
+    }
+    foreach input [lsort -unique $inputs] {
+        remove_dead_driver $input
     }
 }

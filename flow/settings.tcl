@@ -1,7 +1,7 @@
 # design and kit
 set design ksp_slice
 set kit build/kit
-set build build/$design
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set reports $build/reports
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
@@ -53,7 +53,11 @@ set macro_halo 1.0
 set bank_channel 12.0
 set work_buffer_channel 24.0
 set fence_density 0.45
+# the edge stages meet all 544 pins of their edge, so their fences are less dense
+set edge_fence_density 0.30
 set ring_node_density 0.55
+# the ring node stands just east of the mid-span stage, out of the east stage's way
+set ring_node_gap 4.0
 set tap_distance 25
 
 # pins
@@ -89,3 +93,8 @@ set place_repair_timing 1
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_layers {M8 M9}
+
+# a run variant names a file of settings that replace the ones above
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $::env(FLOW_VARIANT)
+}

@@ -4,3 +4,4 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 003,2026-12-23,3859836,cts,24.7,0.0,7.9 (SS and FF loaded; 4096 hold cells),n/a,n/a,see record,20893 (57%),runs/003_clock_tree.rst
 004,2026-12-23,3859836,global route,-1410.3,-152217,-203.6,1878,n/a,see record,n/a,runs/004_global_route.rst
 005,2026-12-23,3859836,detailed route iteration 0 (not converged),n/a,n/a,n/a,1878,44840,see record,n/a,runs/005_detailed_route.rst
+006,2026-12-23,see record,global route probe after placement (two floorplans),-268.0 (variant; base -1227.5),-6146 (base -96224),n/a (ideal clocks),0 (base 1845),n/a,75982,see record,runs/006_floorplan_probe.rst

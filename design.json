@@ -71,14 +71,14 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=11",
-      "+test=fullscale",
-      "+test=derivative",
+      "+test=fullscale,growth8",
+      "+test=derivative,unity",
       "+test=malformed",
-      "+test=gaps +seed=5",
-      "+test=ring +seed=7",
-      "+test=hold +seed=3",
-      "+test=reset_core +seed=13",
-      "+test=reset_ring +seed=17",
+      "+test=gaps,pause_pair +seed=5",
+      "+test=ring,ring_back_to_back +seed=7",
+      "+test=hold,hold_mid_plane +seed=3",
+      "+test=reset_core,reset_core_packet +seed=13",
+      "+test=reset_ring,reset_ring_packet +seed=17",
       "+test=reset_all +seed=19",
       "+test=hold_planes +seed=23"
     ]

@@ -35,8 +35,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 # noc streams
 set core_outside [at_mean_arrival clk_core]
-set noc_inputs [get_ports {noc_in_valid noc_in_data[*] noc_in_last noc_out_ready}]
-set noc_outputs [get_ports {noc_in_ready noc_out_valid noc_out_data[*] noc_out_last}]
+set noc_inputs [get_ports {noc_in_valid noc_in_data[*] noc_in_first noc_in_last noc_out_ready}]
+set noc_outputs [get_ports {noc_in_ready noc_out_valid noc_out_data[*] noc_out_first noc_out_last}]
 set_input_delay {*}$core_outside -max 470 $noc_inputs
 set_input_delay {*}$core_outside -min 0 $noc_inputs
 set_output_delay {*}$core_outside -max 470 $noc_outputs
@@ -51,10 +51,10 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {ft_out_data[*] ft_out_ctrl[*
 
 # register ring
 set ring_outside [at_mean_arrival clk_ring]
-set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_in_valid ring_in_data[*] ring_in_first}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*] ring_in_first}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_data[*] ring_out_first}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*] ring_out_first}]
 
 # scan ports, idle in this mode, each on its chain's clock with the shift mode's share of the period
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11}

@@ -34,9 +34,9 @@ set outside_max 4000
 # core ports and chains 0 to 11
 set core_outside [at_mean_arrival clk_core]
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11}
-set core_inputs [get_ports [concat {noc_in_valid noc_in_data[*] noc_in_last noc_out_ready scan_en scan_mode rst_core_n} \
+set core_inputs [get_ports [concat {noc_in_valid noc_in_data[*] noc_in_first noc_in_last noc_out_ready scan_en scan_mode rst_core_n} \
     [lmap chain $core_chains {string cat scan_in\[$chain\]}]]]
-set core_outputs [get_ports [concat {noc_in_ready noc_out_valid noc_out_data[*] noc_out_last} \
+set core_outputs [get_ports [concat {noc_in_ready noc_out_valid noc_out_data[*] noc_out_first noc_out_last} \
     [lmap chain $core_chains {string cat scan_out\[$chain\]}]]]
 set_input_delay {*}$core_outside -max $outside_max $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -54,8 +54,8 @@ set_output_delay {*}$fab_outside -min 0 $fab_outputs
 
 # ring ports and chain 15
 set ring_outside [at_mean_arrival clk_ring]
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*] rst_ring_n scan_in[15]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[15]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_in_first rst_ring_n scan_in[15]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] ring_out_first scan_out[15]}]
 set_input_delay {*}$ring_outside -max $outside_max $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max $outside_max $ring_outputs

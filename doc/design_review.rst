@@ -88,8 +88,9 @@ Bench runs are named as in design.json (``test=NAME``).
      - A packet can start the engine in the middle of a table load, or a
        ring write can meet an engine read on a single-port table.
      - medium
-     - Hold at a row-pair boundary, a drained status bit, and table writes
-       that are dropped with a sticky error unless drained.
+     - Hold at a packet boundary (now a plane boundary, see S4), a drained
+       status bit, and table writes that are dropped with a sticky error
+       unless drained.
      - Run ``hold``.
    * - R10
      - The engine's cells in a 50 um south band reach 74 to 77% density
@@ -108,3 +109,85 @@ Bench runs are named as in design.json (``test=NAME``).
        the reads of three cycles earlier.
      - The model's schedule report (worst conflict cycles per y round over
        all rotations) and ``FIGURE cycles_per_pencil`` of run ``workload``.
+
+Second reading
+==============
+
+A second reading of the specification worked six more cases through the
+arithmetic, the stream framing and the sequencer. Three were already handled
+and are now covered by directed runs, and three needed a change to the
+interface, which the interface specification now carries. The tests named
+below are those of the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - Id
+     - Case
+     - Outcome
+     - Covered by
+   * - S1
+     - A middle butterfly with inputs (0, X+iX, 0, X-iX) and coefficients
+       near (1, 1, -1, -1) sums four equal bins in its inverse output, which
+       is 8X before scaling. With X at 80,000 that is 640,000, over the
+       20-bit range.
+     - Already handled. The M threshold of 65,520 shifts such an input by
+       one bit, and an input just below it grows to at most 524,164.
+     - Run ``growth8`` (the pattern at every butterfly, with X at 80,000
+       and at 65,400) against the model, and the tests
+       ``test_middle_pass_grows_8`` and ``test_growth8_case``.
+   * - S2
+     - A z plane after the global transpose needs the operator along one
+       axis only, but both passes always run.
+     - Already handled by the spare sets 12 to 15. The unity set
+       (0x4000 in every bin, exponent +1, even) is now specified, and set
+       12 is loaded with it by convention. The model test bounds the error
+       of a unity pass by the roundings of its five passes, which for
+       full-range pencils is 17 to 29 LSB (l2 over the pencil) against at
+       most 7 LSB seen.
+     - Run ``unity`` (derivative x set, unity y set) against the model,
+       and the tests ``test_unity_set_returns_input`` and
+       ``test_unity_plane_keeps_x_pass``.
+   * - S3
+     - A reset on either side in the middle of a packet leaves the receiver
+       counting beats from the wrong place, on the NoC streams and on the
+       ring.
+     - Fixed. Both NoC streams and the ring carry a ``first`` flag. After a
+       core reset the ingress drops beats up to a row 0 header, and the
+       egress starts with a header. After a ring reset the node drops words
+       up to the next command and never passes a data word alone. A
+       ``first`` inside a packet and a header without ``first`` are
+       repaired.
+     - Runs ``reset_core_packet`` (reset inside an ingress and an egress
+       packet, repairs in a later plane) and ``reset_ring_packet`` (ring
+       resets in a gapless packet stream), and the tests
+       ``test_first_flag_repairs`` and ``test_resync_after_core_reset``.
+   * - S4
+     - Hold at a row-pair boundary in the middle of a plane lets a table
+       change fall between two rows of one plane, which is then processed
+       with two tables.
+     - Fixed. Hold takes effect at the next plane boundary, and drained
+       waits for the plane's y pencils.
+     - Run ``hold_mid_plane`` (hold after row 19, coefficient change for the
+       next plane) against the model, and the test
+       ``test_hold_table_change``.
+   * - S5
+     - An x pair that is loaded on the header of its first row stalls the
+       engine when the source stops before the second row, and a source
+       that waits for the previous plane to leave then deadlocks.
+     - Fixed. The ingress holds a pair buffer of 32 data beats and two
+       headers, and an x pair is ready only when both rows are complete.
+       The model's schedule shows the plane before leaving in full for
+       every pause position.
+     - Run ``pause_pair`` (pauses between the rows of a pair and inside a
+       packet, with a timeout), and the hold and pause lines of the model
+       report.
+   * - S6
+     - Two ring writes back to back start a second ring-to-core transfer
+       while the first is in flight.
+     - Already handled. The second write is dropped and sets RING_STATUS
+       overrun, and writes spaced by at least 4 ``clk_ring`` cycles both
+       land.
+     - Run ``ring_back_to_back`` (both spacings, with SET and CONTROL).
+

@@ -21,10 +21,12 @@ rst_ring_n          in    1      async     ring reset, active low
 noc_in_valid        in    1      clk_core  ingress beat valid
 noc_in_ready        out   1      clk_core  ingress beat accepted when both are 1
 noc_in_data         in    128    clk_core  ingress beat
+noc_in_first        in    1      clk_core  first beat of a packet (the header)
 noc_in_last         in    1      clk_core  last beat of a packet
 noc_out_valid       out   1      clk_core  egress beat valid
 noc_out_ready       in    1      clk_core  egress beat taken when both are 1
 noc_out_data        out   128    clk_core  egress beat
+noc_out_first       out   1      clk_core  first beat of a packet (the header)
 noc_out_last        out   1      clk_core  last beat of a packet
 ft_in_data          in    512    clk_fab   feedthrough data from the west
 ft_in_ctrl          in    32     clk_fab   feedthrough control from the west
@@ -32,8 +34,10 @@ ft_out_data         out   512    clk_fab   feedthrough data to the east
 ft_out_ctrl         out   32     clk_fab   feedthrough control to the east
 ring_in_valid       in    1      clk_ring  ring word valid
 ring_in_data        in    32     clk_ring  ring word
+ring_in_first       in    1      clk_ring  the word is a command
 ring_out_valid      out   1      clk_ring  ring word valid
 ring_out_data       out   32     clk_ring  ring word
+ring_out_first      out   1      clk_ring  the word is a command
 scan_en             in    1      static    scan shift enable
 scan_mode           in    1      static    test mode
 scan_in             in    16     per chain scan chain inputs
@@ -46,8 +50,10 @@ NoC streams
 ===========
 
 Both streams are valid/ready: a beat moves in a cycle where valid and ready
-are both 1. A packet is one pencil: a header beat and 16 data beats, with
-``last`` on the 17th beat.
+are both 1. A packet is one pencil: a header beat with ``first`` and 16 data
+beats, with ``last`` on the 17th beat. ``first`` lets a receiver find the
+start of a packet again after it has lost part of one, for example through
+a reset on either side.
 
 Header beat
 -----------
@@ -72,8 +78,10 @@ Ingress
 -------
 
 The ingress stream carries the rows of consecutive planes, 64 rows a plane,
-in order. The slice numbers rows by arrival and does not read the index field
-(it is carried for the NoC). A row's own ``xset`` selects its x-pass set and
+in order. The slice numbers rows by arrival and reads the index field only
+after a core reset: from the end of the reset, every beat is dropped until a
+header with ``first`` and index 0, which starts plane 0 of the new stream.
+Those beats are not counted and set no error. A row's own ``xset`` selects its x-pass set and
 its ``exp`` is its exponent. The ``tag`` and ``yset`` of row 0 of each plane
 apply to the whole plane, and those fields of rows 1 to 63 are not read. A repaired
 row 0 still supplies the plane's tag and yset, because its header is
@@ -83,16 +91,26 @@ A packet of the wrong length is repaired, counted and flagged:
 
 * ``last`` on a beat before the 17th ends the pencil there, and the missing
   samples are zero. A header with ``last`` gives a pencil of zeros.
-* If the 17th beat does not carry ``last``, the pencil ends there and every
-  beat up to and including the next beat with ``last`` is accepted and
-  dropped.
+* A beat with ``first`` before the 17th beat ends the pencil there in the same
+  way, and that beat is the header of the next packet.
+* If the 17th beat does not carry ``last``, the pencil ends there. Every beat
+  up to and including the next beat with ``last`` is accepted and dropped,
+  unless a beat with ``first`` comes earlier, which is the next header.
+* A beat without ``first`` where a header is due is accepted and dropped, and
+  so is every beat after it up to the next beat with ``first``.
 
-Both set the sticky bit ``packet_error`` (register STATUS). The repaired
+Each case sets the sticky bit ``packet_error`` (register STATUS). The repaired
 pencil is processed as any other.
 
+The ingress buffers 32 data beats with their two headers, a row pair, and the
+engine takes an x pair only when both of its rows are complete there. A source
+can therefore pause anywhere, also in the middle of a packet or between the
+two rows of a pair, and the engine goes on with the y pencils of the previous
+plane.
+
 ``noc_in_ready`` is 0 while ``rst_core_n`` is 0 and while the core's
-synchronized reset is active. It also falls when the beat buffer is full and
-when hold is in force at a packet boundary.
+synchronized reset is active. It also falls when the pair buffer is full and
+when hold is in force at a plane boundary.
 
 Egress
 ------
@@ -100,8 +118,10 @@ Egress
 The egress stream carries the columns of each plane in order (column 0 to
 63), each as a packet with a header. The header has the output exponent, the
 column index, and the ``tag``, ``xset`` and ``yset`` of the plane (from the
-plane's row 0). Bits [15:14] and [127:32] are zero. Every beat's data follows
-the format above. ``noc_out_valid`` is 0 while ``rst_core_n`` is 0 and while
+plane's row 0). Bits [15:14] and [127:32] are zero. The header beat carries
+``first`` and the 17th beat ``last``. Every beat's data follows the format
+above. A core reset in the middle of a packet cuts it short without ``last``,
+and the next packet's ``first`` marks the cut for the receiver. ``noc_out_valid`` is 0 while ``rst_core_n`` is 0 and while
 the core's synchronized reset is active. Back-pressure on ``noc_out_ready``
 holds the stream, and in time the engine, with no loss.
 
@@ -118,10 +138,21 @@ reference model in model/ implements it.
 Register ring
 =============
 
-The ring is store-and-forward, one register stage per slice, 32-bit words.
-``ring_out`` is ``ring_in`` one ``clk_ring`` cycle later, except where this
-slice changes a word. Words alternate between command and data, starting with
-a command after reset. A command word addresses the slice by hop count:
+The ring is store-and-forward, one register stage per slice, 32-bit words
+with a ``first`` flag. ``ring_out`` is ``ring_in`` one ``clk_ring`` cycle
+later, except where this slice changes or drops a word. A packet is a command
+word (``first`` = 1) followed by one data word (``first`` = 0), with any
+number of idle cycles between them and between packets. A slice keeps the
+framing as follows:
+
+* after its ring reset, a slice drops every word until the first command;
+* a data word that does not follow a command is dropped;
+* a command that is followed by another command has lost its data word. It
+  is forwarded but not executed.
+
+A slice that loses words (in its own ring reset) therefore never passes a data
+word without its command, and the slices downstream never execute a command
+with the wrong data. A command word addresses the slice by hop count:
 
 ========== ============================================================
 Bits       Field
@@ -145,7 +176,7 @@ Register map
 Address Name        Access Contents
 ======= =========== ====== ===========================================================
 0x00    ID          r      0x4B535001
-0x01    CONTROL     rw     [0] hold: stop taking packets at the next packet boundary
+0x01    CONTROL     rw     [0] hold: stop taking packets at the next plane boundary
 0x02    STATUS      r      [0] drained, [1] holding, [2] table_error, [3] packet_error
 0x03    CLEAR       w      writing 1 to bit 2 or 3 clears that STATUS bit; reads 0
 0x04    PENCILS_IN  r      packets accepted at ingress, 32-bit count
@@ -190,16 +221,18 @@ the first refresh after it, reads return the reset values (zero).
 Hold and drain
 --------------
 
-Setting CONTROL hold makes the ingress stop accepting at the next boundary
-between row pairs (after a packet with an odd row number), so that no x pair is
-left half received. The rounds in flight finish and every resident pencil is unloaded.
-STATUS holding is 1 from that boundary on. The sequencer goes on loading
-every pair that is ready (x pairs already received, y pairs of a complete
-plane), and drained is 1 once no pair is ready, no pencil is resident in the
-engine and no event is in flight. Drained is 0 while hold is 0, so a
-table is written only under hold and no packet can race the write. Tables may then be
-written. A plane that is only partly written stays in the corner-turn and
-continues after hold is released. Egress keeps sending while held.
+Setting CONTROL hold makes the ingress stop accepting at the next plane
+boundary: after the last beat of row 63, or at once when no row of a plane
+has been accepted since the last one ended. No row of a plane is therefore
+processed before a table change and another row after it. STATUS holding is 1
+from the cycle in which the last row of the plane is complete in the pair
+buffer (a few cycles after its last beat) until hold is released. The sequencer goes on loading every pair that is ready
+(the x pairs of the last plane, then its y pairs), and drained is 1 once no
+pair is ready, no pencil is resident in the engine and no event is in flight.
+The corner-turn then holds no row that is still to be read. Drained is 0
+while hold is 0, so a table is written only under hold and no packet can race
+the write. Egress keeps sending while held. A source that stops in the middle
+of a plane delays holding until the plane is complete.
 
 Table formats
 -------------
@@ -244,8 +277,10 @@ rst_core_n       ``noc_in_ready`` and ``noc_out_valid`` fall at once. Pencils in
                  cleared or discarded. Table contents are kept. The ring side
                  returns zero for STATUS and the counters, drops writes to core
                  registers, and cancels a transfer in flight. The ring keeps
-                 passing words.
+                 passing words. After release the ingress drops beats until a
+                 row 0 header, and the egress starts with a header.
 rst_ring_n       ``ring_out_valid`` falls at once and words on the ring are lost.
+                 After release the node drops words until the first command.
                  ID stays, CONTROL, SET and RING_STATUS return to zero on the
                  ring side, and a transfer in flight is cancelled. The core keeps
                  its copies of CONTROL and SET and keeps running.
@@ -256,4 +291,5 @@ all together     All of the above. After release the slice is idle, the ring sid
 
 The first cycle after a reset ends may carry a transfer: ``noc_in_ready``
 rises in the first cycle after the core's synchronized reset falls, and the
-ring node forwards and decodes the first ring word after its own reset ends.
+ring node forwards and decodes the first ring command after its own reset
+ends.

@@ -26,7 +26,7 @@ Units
 ===================== ========================================================
 Module                Function
 ===================== ========================================================
-``ksp_ingress``       NoC input stream, header decode, beat buffer, packet
+``ksp_ingress``       NoC input stream, header decode, pair buffer, packet
                       repair, supply of x pencils to the engine
 ``ksp_egress``        NoC output stream, header build, beat buffer with
                       credits
@@ -204,6 +204,14 @@ flag, both held in registers (the interface specification, section Register
 map). The header of every x pencil names its set for the x pass, and the
 header of row 0 of every plane names the set for the plane's y pass.
 
+Both passes always run. A plane that needs the operator along one axis only,
+such as a z plane after the global transpose (z along its rows, x along its
+columns), names a unity set for the other pass. A unity set has the
+coefficient 0.5 (``0x4000``) in all 64 bins, exponent +1 and the odd flag
+clear, so that its pass returns the pencil unchanged but for the rounding of
+the forward and inverse transforms. By convention set 12 is loaded as the
+unity set.
+
 Engine schedule
 ===============
 
@@ -258,8 +266,9 @@ cycles after the beat, rounded, and the load samples must reach the engine 11
 cycles after the beat. A beat may unload only, load only, or both.
 
 Beats are elastic: the sequencer issues a beat only when its sources and
-destinations are ready (an ingress data beat, egress space, no bank conflict)
-and otherwise leaves the cycle empty. Because every write is tied to its
+destinations are ready (egress space and no bank conflict, since an x pair is
+complete in the ingress before it is selected) and otherwise leaves the cycle
+empty. Because every write is tied to its
 beat's read, an empty cycle delays the rest of the swap and nothing else.
 
 Pair selection
@@ -271,8 +280,9 @@ of a complete plane, loaded from the corner-turn and unloaded to the NoC. The
 corner-turn holds a read plane P (complete, being read by y pairs) and a
 write plane P+1 (being written by x pairs). The next pair is ready when:
 
-* x pair K of the write plane: the header of row 2K is at the ingress, and y
-  pair K of the read plane has been loaded (or there is no read plane);
+* x pair K of the write plane: rows 2K and 2K+1 are both complete in the
+  ingress pair buffer, and y pair K of the read plane has been loaded (or
+  there is no read plane);
 * y pair K of the read plane: all 64 rows of the plane have been written to
   the corner-turn, and y pair K-1 has been loaded.
 
@@ -295,9 +305,10 @@ Cycle budget
 
 A round of two pencils takes 32 swap beats and 160 pass cycles (192 cycles,
 96 per pencil) plus the empty cycles of the swap. The target of 104 cycles per
-pencil leaves, on average over a plane, 16 cycles a round for header beats
-(one per pencil at ingress and at egress), bank-conflict cycles and the plane
-boundary (32 beats per plane of 64 rounds). The reference model counts every one of them (section Corner-turn
+pencil leaves, on average over a plane, 16 cycles a round for egress header
+beats (one per column), bank-conflict cycles and the plane boundary (32 beats
+per plane of 64 rounds). Ingress header beats cost no swap cycle, because an
+x pair is loaded only once it is complete in the pair buffer. The reference model counts every one of them (section Corner-turn
 schedule), and the testbench's sustained workload measures the total. The figure counts
 engine pencils, so one egress column in steady state stands for two pencils
 (its own y pencil and one x pencil of the next plane).
@@ -416,8 +427,9 @@ location into 16 chains that never mix clocks: chains 0 to 11 are ``clk_core``,
 ``clk_ring``. The scan outputs are gated low while ``scan_en`` is 0.
 
 Registers are grouped behind clock gates by unit and by enable: the engine
-pipeline (closed while no event is in flight), the row exponent store and the
-table staging. The feedthrough stages are not gated.
+pipeline (closed while no event is in flight), the row exponent store, the
+entries of the ingress pair buffer and the table staging. The feedthrough
+stages are not gated.
 
 Floorplan
 =========
@@ -521,16 +533,24 @@ Sequencer and ingress
 ==================== ====== ===== ===============================================
 Signal               Width  Dir   Meaning
 ==================== ====== ===== ===============================================
-``header_valid``     1      in    the next pencil's header is parsed
-``header_exp``       8      in    its exponent
+``pair_ready``       1      in    both rows of the next x pair are complete
+``header_exp``       8      in    exponent of the next row to be loaded
 ``header_xset``      4      in    its x-pass set
 ``header_yset``      4      in    its y-pass set
 ``header_tag``       8      in    its plane tag
 ``header_take``      1      out   consume the header (load beat 0 of an x pencil)
-``beat_available``   1      in    a data beat is buffered and not yet reserved
 ``beat_reserve``     1      out   reserve one beat, delivered at ``t + 11``
-``holding``          1      in    hold is in force at a row-pair boundary
+``holding``          1      in    hold is in force at a plane boundary and the
+                                  last row is complete in the pair buffer
 ==================== ====== ===== ===============================================
+
+The pair buffer holds 32 data beats and two header slots, one for each row of
+a pair. Its entries are plain flip-flops, each written through its own clock
+gate, so the buffer has no hold multiplexer. A row is complete when its 16th
+data beat, or the last zero of a repaired row, is written. The sequencer
+selects an x pair only on ``pair_ready`` and then loads all 32 beats without
+waiting, because they are already buffered. A header that cuts a row short
+waits in the port register while the rest of the row is filled with zeros.
 
 Sequencer and egress
 --------------------
@@ -586,10 +606,9 @@ and the table write port.
 Stream flags and corner-turn order
 ----------------------------------
 
-``header_valid``, ``beat_available`` and ``egress_space`` already count a
-``header_take``, ``beat_reserve`` or ``egress_reserve`` asserted in the same
-cycle. Each flag therefore tells the sequencer whether an event in the next
-cycle is covered.
+``pair_ready`` and ``egress_space`` already count a ``header_take`` or
+``egress_reserve`` asserted in the same cycle. Each flag therefore tells the
+sequencer whether an event in the next cycle is covered.
 
 The corner-turn depends on the order of its commands. The rows of a plane are
 written in order 0 to 63, and every y pencil is read as beats 0 to 15 in
@@ -639,24 +658,42 @@ Results
 Outline
 -------
 
-The first synthesis of the full design (run 001 in runs/) gave 10,067 um2 of
-cell area, so the core area is ``(10,067 + 9,139) / 0.52 = 36,934 um2``. At
-1.6:1 and with 1.08 um between the die edge and the core this gives:
+The outline is recomputed from each synthesis by the floorplan stage. The
+frozen RTL (section RTL freeze) synthesizes to 84,750 cells with 11,307 um2
+of cell area, so the core area is ``(11,307 + 9,139) / 0.52 = 39,319 um2``.
+At 1.6:1 and with 1.08 um between the die edge and the core this gives:
 
 ============================ ==========================================
 Figure                       Value
 ============================ ==========================================
-die                          245.808 x 153.630 um (37,764 um2)
-core                         243.648 x 151.470 um
-starting utilization         52.0% (cells and macros over the core)
-engine band                  1.1 to 75.3 um
-crossbar strip               75.3 to 80.3 um
-bank band                    80.3 to 122.3 um
-feedthrough lane             128.6 to 152.6 um
+die                          253.584 x 158.490 um (40,190.528 um2)
+core                         251.424 x 156.330 um
+starting utilization         52.02% (cells and macros over the core)
+engine band                  1.1 to 80.2 um
+crossbar strip               80.2 to 85.2 um
+bank band                    85.2 to 127.2 um
+feedthrough lane             133.4 to 157.4 um
 ============================ ==========================================
 
 The engine band is taller than the architecture's 62 um because the cell area
-is 44% above its estimate, most of it in the engine's product trees.
+is 62% above its estimate, most of it in the engine's product trees and the
+ingress pair buffer (4,096 flip-flops).
+
+In the lane the west and east stages are fenced at 0.30 density against their
+edges, because each meets all 544 pins of its edge, and the mid-span stage at
+0.45 at the centre. The ring node is fenced 4 um east of the mid-span stage,
+with the ring pins above it. With the ring node beside the east stage instead,
+the two fences shared the east end of the lane and global routing overflowed
+there (run 006).
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names, with the outline
+above: die 253.584 x 158.490 um (die area 40,190.528 um2), core 251.424 x
+156.330 um, 52.02% starting utilization. After the freeze an RTL change needs
+a reason from a report, a review or a failing test, and it is recorded in
+runs/.
 
 Power grid
 ----------

@@ -6,10 +6,7 @@ set block [ord::get_db_block]
 set_dont_use $place_dont_use
 set_wire_rc -clock -layer $cts_wire_layer
 
-set placed_before {}
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] 1
-}
+remember_placed
 
 # macro clock pins
 # the tree builder puts the SRAMs on a macro tree of their own that arrives well ahead of the registers,
@@ -104,36 +101,6 @@ foreach {iterm root} $macro_clocks {
     $iterm connect $net
     dict set macro_buffers [$inst getName] $net
     puts [format "cts: %s clocked from %s, its leaf buffer %.1f um away" [$inst getName] [$parent getName] [microns $best_distance]]
-}
-
-# new cells into the fence of their neighbours
-# clock and repair buffers join no group, so one that only serves a fenced stage is added to that fence before legalizing
-proc adopt_new_cells {} {
-    global placed_before
-    set block [ord::get_db_block]
-    set adopted 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $placed_before [$inst getName]] || [$inst getGroup] ne "NULL"} continue
-        set groups {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} continue
-                set group [$neighbour getGroup]
-                dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
-            }
-            if {[llength [$net getBTerms]]} {
-                dict set groups port NULL
-            }
-        }
-        if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ni {none port}} {
-            [lindex [dict values $groups] 0] addInst $inst
-            incr adopted
-        }
-    }
-    return $adopted
 }
 
 puts "cts: [adopt_new_cells] tree cells placed in their fence"

@@ -240,17 +240,17 @@ proc bus {name high {low 0}} {
 # south: noc streams either side of the core clock
 set noc_span [expr {[llength [bus noc_in_data 127]] * $noc_pin_pitch}]
 set clock_gap 4.0
-pin_row [concat [bus noc_in_data 127] noc_in_last noc_in_valid noc_in_ready] south \
+pin_row [concat [bus noc_in_data 127] noc_in_first noc_in_last noc_in_valid noc_in_ready] south \
     [expr {$centre_x - $clock_gap - $noc_span}] [expr {$centre_x - $clock_gap}] $edge_layer_vertical
 pin_row {clk_core rst_core_n} south [expr {$centre_x - 1}] [expr {$centre_x + 1}] $edge_layer_vertical
-pin_row [concat noc_out_ready noc_out_valid noc_out_last [lreverse [bus noc_out_data 127]]] south \
+pin_row [concat noc_out_ready noc_out_valid noc_out_last noc_out_first [lreverse [bus noc_out_data 127]]] south \
     [expr {$centre_x + $clock_gap}] [expr {$centre_x + $clock_gap + $noc_span}] $edge_layer_vertical
 
 # north: scan at the west end, fabric clock at the middle, ring at the east end
 set scan_pins [concat scan_en scan_mode [lreverse [bus scan_in 15]] [lreverse [bus scan_out 15]]]
 pin_row $scan_pins north [expr {$core_left + $west_width + 2}] [expr {$core_left + $west_width + 2 + [llength $scan_pins] * $noc_pin_pitch}] $edge_layer_vertical
 pin_row {clk_fab rst_fab_n} north [expr {$centre_x - 1}] [expr {$centre_x + 1}] $edge_layer_vertical
-set ring_pins [concat clk_ring rst_ring_n ring_in_valid [lreverse [bus ring_in_data 31]] ring_out_valid [lreverse [bus ring_out_data 31]]]
+set ring_pins [concat clk_ring rst_ring_n ring_in_valid ring_in_first [lreverse [bus ring_in_data 31]] ring_out_valid ring_out_first [lreverse [bus ring_out_data 31]]]
 pin_row $ring_pins north $ring_left $ring_right $edge_layer_vertical
 
 # west and east: bit k of ft_in faces bit k of ft_out, alternating M4 and M6 within the lane

@@ -65,3 +65,43 @@ proc band {name} {
     require {$property ne "NULL"} "the database has no band edge $name"
     return [$property getValue]
 }
+
+# the cells placed so far, against which adopt_new_cells finds the new ones
+proc remember_placed {} {
+    global placed_before
+    set placed_before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set placed_before [$inst getName] 1
+    }
+}
+
+# new cells into the fence of their neighbours
+# clock and repair buffers join no group, so one that only serves a fenced stage is added to that fence before legalizing
+proc adopt_new_cells {} {
+    global placed_before
+    set block [ord::get_db_block]
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed_before [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                set group [$neighbour getGroup]
+                dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
+            }
+            if {[llength [$net getBTerms]]} {
+                dict set groups port NULL
+            }
+        }
+        if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ni {none port}} {
+            [lindex [dict values $groups] 0] addInst $inst
+            incr adopted
+        }
+    }
+    return $adopted
+}
+

@@ -39,18 +39,34 @@ if {!$from_global} {
 
     # repair on global-route parasitics
     if {$route_repair_timing} {
+        remember_placed
         repair_design
         repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-        global_route -start_incremental
+        unset_dont_use $hold_delay_cells
+        if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+            puts "route: hold repair stopped, $message"
+        }
+        set_dont_use $hold_delay_cells
+        puts "route: [adopt_new_cells] repair cells placed in their fence"
         detailed_placement
-        global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
         global_connect
+
+        # the whole design is routed again, because the incremental route of the nets that legalization
+        # touched ran single-threaded for over half an hour without ending
+        global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/5_congestion_repair.rpt \
+            -allow_congestion -verbose
         estimate_parasitics -global_routing
         puts "route: repaired, setup [worst_slack -max] ps (tns [total_negative_slack -max]), hold [worst_slack -min] ps"
     }
     check_placement -verbose -report_file_name $reports/5_route_check.txt
     write_db $build/5_1_grt.odb
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 > $reports/5_1_grt_paths.txt
+    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 >> $reports/5_1_grt_paths.txt
+}
+
+# ROUTE_TO=global stops at the saved global route, to judge it before the detailed route
+if {[info exists ::env(ROUTE_TO)] && $::env(ROUTE_TO) eq "global"} {
+    exit 0
 }
 
 # detailed route

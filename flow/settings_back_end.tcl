@@ -22,7 +22,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # global route
 set layer_adjustment {M2 0.2 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 20
-set route_repair_timing 0
+set route_repair_timing 1
 
 # detailed route
 set droute_end_iteration 12

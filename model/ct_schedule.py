@@ -86,14 +86,23 @@ def conflict_table():
 
 # sequencer rounds for a stream of planes
 
-def stream_cycles(planes, conflicts):
-    """Cycle count of a sustained stream, split by cause, with ingress and egress never waiting."""
+def stream_cycles(planes, conflicts, x_pairs=None):
+    """Cycle count of a stream, split by cause, with the egress never waiting.
+
+    The ingress pair buffer holds both rows of an x pair before the swap that loads
+    it, so ingress headers and repaired packets cost no swap cycle. Only the first
+    x_pairs x pairs of the stream arrive (all when None), as for a source that stops
+    or a hold at a plane boundary. The sequencer then runs what is ready and stops.
+    """
     totals = Counter()
+    unloaded = Counter()
+    available = planes * PAIRS if x_pairs is None else x_pairs
     write_plane, x_next = 0, 0
     read_plane, y_next = None, PAIRS
     resident = None
     while True:
-        x_ready = write_plane < planes and x_next < PAIRS and (read_plane is None or y_next > x_next)
+        x_ready = (write_plane < planes and x_next < PAIRS and write_plane * PAIRS + x_next < available
+                   and (read_plane is None or y_next > x_next))
         y_ready = read_plane is not None and y_next < PAIRS
         if x_ready:
             load = ("x", write_plane, x_next)
@@ -108,10 +117,9 @@ def stream_cycles(planes, conflicts):
 
         # swap
         totals["swap beats"] += ROUND_BEATS
-        if load is not None and load[0] == "x":
-            totals["ingress headers"] += 2
         if resident is not None and resident[0] == "y":
             totals["egress headers"] += 2
+            unloaded[resident[1]] += 1
         if load is not None and load[0] == "y" and resident is not None and resident[0] == "x":
             assert resident[2] == load[2] - 1
             totals["bank conflicts"] += conflicts[load[1] % ROTATIONS, load[2]]
@@ -124,10 +132,33 @@ def stream_cycles(planes, conflicts):
             read_plane, y_next = resident[1], 0
             write_plane, x_next = write_plane + 1, 0
         resident = load
+        if load is not None and load[0] == "x" and load[1] * PAIRS + load[2] == available - 1:
+            totals["last x load"] = sum(totals[name] for name in CAUSES)
 
-    totals["cycles"] = sum(totals[name] for name in
-                           ("swap beats", "ingress headers", "egress headers", "bank conflicts", "passes"))
-    return totals
+    totals["cycles"] = sum(totals[name] for name in CAUSES)
+    return totals, unloaded
+
+
+CAUSES = ("swap beats", "egress headers", "bank conflicts", "passes")
+
+
+def hold_drain(conflicts, plane, row):
+    """Cycles from the swap that loads the pair of row to the drained state, with hold
+    set after that row: the ingress still takes the rest of the plane."""
+    upto, _ = stream_cycles(plane + 1, conflicts, x_pairs=plane * PAIRS + row // 2 + 1)
+    whole, unloaded = stream_cycles(plane + 1, conflicts)
+    assert unloaded[plane] == PAIRS
+    return whole["cycles"] - upto["last x load"]
+
+
+def pause_check(conflicts, plane):
+    """For a source that stops before row 2K+1 of plane, every K: the rounds run
+    meanwhile and whether the plane before leaves in full."""
+    results = []
+    for pair in range(PAIRS):
+        totals, unloaded = stream_cycles(plane + 1, conflicts, x_pairs=plane * PAIRS + pair)
+        results.append((pair, totals["cycles"] - totals["last x load"], unloaded[plane - 1] == PAIRS))
+    return results
 
 
 def main(planes=33):
@@ -156,19 +187,30 @@ def main(planes=33):
 
     # steady state over a full cycle of eleven rotations
     base = 11
-    first = stream_cycles(base, conflicts)
-    last = stream_cycles(base + ROTATIONS, conflicts)
+    first, _ = stream_cycles(base, conflicts)
+    last, _ = stream_cycles(base + ROTATIONS, conflicts)
     steady = {name: last[name] - first[name] for name in last}
-    whole = stream_cycles(planes, conflicts)
-    out.write("Cycle budget (ingress and egress never wait, every header beat costs one swap cycle)\n")
+    whole, _ = stream_cycles(planes, conflicts)
+    out.write("Cycle budget (egress never waits, ingress headers and repairs cost no swap cycle)\n")
     out.write(f"  {'cause':<18}{'per plane':>12}{'per pencil':>12}\n")
     pencils = steady["pencils"]
     plane_count = ROTATIONS
-    for name in ("passes", "swap beats", "ingress headers", "egress headers", "bank conflicts", "cycles"):
+    for name in ("passes", "swap beats", "egress headers", "bank conflicts", "cycles"):
         out.write(f"  {name:<18}{steady[name] / plane_count:>12.1f}{steady[name] / pencils:>12.2f}\n")
     out.write(f"  steady state: {steady['cycles'] / pencils:.2f} cycles per pencil (target 104)\n")
     out.write(f"  stream of {planes} planes from the first load to the last unload: "
-              f"{whole['cycles']} cycles, {whole['cycles'] / whole['pencils']:.2f} per pencil\n")
+              f"{whole['cycles']} cycles, {whole['cycles'] / whole['pencils']:.2f} per pencil\n\n")
+
+    # hold at the plane boundary and a source that stops inside a plane
+    plane = 5
+    out.write("Hold and pauses (plane 5 of a sustained stream)\n")
+    for row in (1, 19, 41, 63):
+        out.write(f"  hold after row {row}: drained {hold_drain(conflicts, plane, row)} cycles after the swap "
+                  f"that loads it, with the rest of the plane taken\n")
+    pauses = pause_check(conflicts, plane)
+    drained = [cycles for _, cycles, complete in pauses if complete]
+    out.write(f"  source stopped before row 2K+1: plane 4 leaves in full for {len(drained)} of {PAIRS} values of K, "
+              f"in {min(drained)} to {max(drained)} cycles after the last x load\n")
 
 
 if __name__ == "__main__":

@@ -324,37 +324,59 @@ def unpack_header(data):
 
 
 def packet_beats(pencil):
-    beats = [(0, pack_header(pencil.exponent, pencil.index, pencil.tag, pencil.xset, pencil.yset))]
+    beats = [(1, 0, pack_header(pencil.exponent, pencil.index, pencil.tag, pencil.xset, pencil.yset))]
     for beat in range(BEATS):
-        beats.append((int(beat == BEATS - 1), pack_beat(pencil.samples[4 * beat:4 * beat + 4])))
+        beats.append((0, int(beat == BEATS - 1), pack_beat(pencil.samples[4 * beat:4 * beat + 4])))
     return beats
 
 
-def ingress_pencils(beats):
-    """Split an ingress stream into pencils, repairing packets of the wrong length."""
+def ingress_pencils(beats, resync=False):
+    """Split an ingress stream into pencils, repairing packets of the wrong length.
+
+    Returns the pencils and the number of repairs. With resync, as after a core
+    reset, every beat before the first header of row 0 is dropped uncounted.
+    """
     pencils = []
+    repairs = 0
     position = 0
-    while position < len(beats):
-        last, header = beats[position]
+    count = len(beats)
+    if resync:
+        while position < count and not (beats[position][0] and beats[position][2] >> 8 & 63 == 0):
+            position += 1
+
+    while position < count:
+        first, last, header = beats[position]
         position += 1
+
+        # no first where a header is due: drop up to the next first
+        if not first:
+            repairs += 1
+            while position < count and not beats[position][0]:
+                position += 1
+            continue
+
         pencil = Pencil(samples=[(0, 0)] * POINTS, **unpack_header(header))
         beat = 0
         while not last and beat < BEATS:
-            if position == len(beats):
-                return pencils
-            last, data = beats[position]
+            if position == count:
+                return pencils, repairs
+            if beats[position][0]:
+                break
+            _, last, data = beats[position]
             position += 1
             pencil.samples[4 * beat:4 * beat + 4] = unpack_beat(data)
             beat += 1
 
-        # short packets keep zeros, long ones lose their tail
+        # short packets keep zeros, long ones lose their tail up to a last or a first
         pencil.malformed = beat < BEATS or not last
-        if not last:
-            while position < len(beats) and not beats[position][0]:
+        if beat == BEATS and not last:
+            while position < count and not beats[position][0]:
                 position += 1
-            position += 1
+                if beats[position - 1][1]:
+                    break
+        repairs += pencil.malformed
         pencils.append(pencil)
-    return pencils
+    return pencils, repairs
 
 
 def egress_beats(result, plane_header):
@@ -362,10 +384,10 @@ def egress_beats(result, plane_header):
     for column in range(POINTS):
         header = pack_header(result.column_exponents[column], column, plane_header.tag,
                              plane_header.xset, plane_header.yset)
-        beats.append((0, header))
+        beats.append((1, 0, header))
         samples = result.columns[column]
         for beat in range(BEATS):
-            beats.append((int(beat == BEATS - 1), pack_beat(samples[4 * beat:4 * beat + 4])))
+            beats.append((0, int(beat == BEATS - 1), pack_beat(samples[4 * beat:4 * beat + 4])))
     return beats
 
 
@@ -377,14 +399,16 @@ class StreamResult:
     malformed: int
 
 
-def run_stream(ingress, tables):
-    pencils = ingress_pencils(ingress)
+def run_stream(ingress, tables, resync=False, plane_tables=None):
+    """Egress of a stream. plane_tables maps a plane number to the tables from that plane on."""
+    pencils, repairs = ingress_pencils(ingress, resync)
+    plane_tables = plane_tables or {}
     egress = []
     planes = []
     for start in range(0, len(pencils) - ROWS + 1, ROWS):
+        tables = plane_tables.get(start // ROWS, tables)
         rows = pencils[start:start + ROWS]
         result = transform_plane(rows, tables)
         planes.append(result)
         egress += egress_beats(result, rows[0])
-    malformed = sum(pencil.malformed for pencil in pencils)
-    return StreamResult(egress, pencils, planes, malformed)
+    return StreamResult(egress, pencils, planes, repairs)

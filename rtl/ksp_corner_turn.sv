@@ -59,6 +59,8 @@ module ksp_corner_turn (
   read_command_t read_command;
 
   logic [LANES-1:0][10:0] lane_address;
+  logic [LANES-1:0][2:0] lane_bank_next;
+  logic [LANES-1:0][7:0] lane_word_next;
   logic [LANES-1:0][2:0] lane_bank;
   logic [LANES-1:0][7:0] lane_word;
   logic [BANKS-1:0] lane_enable;
@@ -139,13 +141,20 @@ module ksp_corner_turn (
   assign read_command = read_delay[READ_DELAY];
 
   // rows 4c to 4c+3 of column pair K
+  // The rotation and bank function are taken from the stage before the last and registered, because
+  // together with the crossbar they do not fit in one cycle.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_address[lane] = ksp_pkg::ct_physical({read_command.beat, lane[1:0], read_command.pair},
-                                                read_command.rotation);
-      lane_bank[lane] = ksp_pkg::ct_bank(lane_address[lane]);
-      lane_word[lane] = ksp_pkg::ct_row(lane_address[lane]);
+      lane_address[lane] = ksp_pkg::ct_physical({read_delay[READ_DELAY-1].beat, lane[1:0], read_delay[READ_DELAY-1].pair},
+                                                read_delay[READ_DELAY-1].rotation);
+      lane_bank_next[lane] = ksp_pkg::ct_bank(lane_address[lane]);
+      lane_word_next[lane] = ksp_pkg::ct_row(lane_address[lane]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_bank <= lane_bank_next;
+    lane_word <= lane_word_next;
   end
 
   // 4-to-8 read address crossbar

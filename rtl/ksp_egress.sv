@@ -5,6 +5,7 @@ module ksp_egress (
   output logic         noc_out_valid,
   input  logic         noc_out_ready,
   output logic [127:0] noc_out_data,
+  output logic         noc_out_first,
   output logic         noc_out_last,
 
   output logic         egress_space,
@@ -133,12 +134,15 @@ module ksp_egress (
   always_ff @(posedge clk) begin
     if (reset) begin
       noc_out_valid <= 1'b0;
+      noc_out_first <= 1'b0;
       noc_out_last <= 1'b0;
       position <= '0;
       packet_sent <= 1'b0;
     end else begin
-      if (out_free)
+      if (out_free) begin
         noc_out_valid <= send_header | send_data;
+        noc_out_first <= send_header;
+      end
       if (send_header)
         noc_out_last <= 1'b0;
       else if (send_data)

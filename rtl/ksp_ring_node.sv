@@ -7,8 +7,10 @@ module ksp_ring_node (
 
   input  logic         ring_in_valid,
   input  logic [31:0]  ring_in_data,
+  input  logic         ring_in_first,
   output logic         ring_out_valid,
   output logic [31:0]  ring_out_data,
+  output logic         ring_out_first,
 
   input  logic         packet_accepted,
   input  logic         packet_error,
@@ -73,15 +75,19 @@ module ksp_ring_node (
   logic [31:0]  pencils_out_shadow;
   logic [31:0]  stalls_shadow;
 
-  // word alternation and command decode
-  assign command_word = ring_in_valid & !data_phase;
-  assign data_word = ring_in_valid & data_phase;
+  // framing and command decode
+  // A data word is taken only right after a command, so words before the
+  // first command after reset, and stray data words, are dropped. A command
+  // that follows a command replaces the decode of the first one, which is
+  // then forwarded without effect.
+  assign command_word = ring_in_valid & ring_in_first;
+  assign data_word = ring_in_valid & !ring_in_first & data_phase;
 
   always_ff @(posedge clk_ring) begin
     if (ring_reset)
       data_phase <= 1'b0;
     else if (ring_in_valid)
-      data_phase <= !data_phase;
+      data_phase <= ring_in_first;
   end
 
   always_ff @(posedge clk_ring) begin
@@ -115,10 +121,13 @@ module ksp_ring_node (
 
   // ring output stage
   always_ff @(posedge clk_ring) begin
-    if (ring_reset)
+    if (ring_reset) begin
       ring_out_valid <= 1'b0;
-    else
-      ring_out_valid <= ring_in_valid;
+      ring_out_first <= 1'b0;
+    end else begin
+      ring_out_valid <= command_word | data_word;
+      ring_out_first <= ring_in_first;
+    end
   end
 
   always_ff @(posedge clk_ring) begin

@@ -14,13 +14,12 @@ module ksp_sequencer (
   output logic [3:0]  event_load_set,
   input  logic        engine_busy,
 
-  input  logic        header_valid,
+  input  logic        pair_ready,
   input  logic [7:0]  header_exp,
   input  logic [3:0]  header_xset,
   input  logic [3:0]  header_yset,
   input  logic [7:0]  header_tag,
   output logic        header_take,
-  input  logic        beat_available,
   output logic        beat_reserve,
   input  logic        holding,
 
@@ -132,7 +131,7 @@ module ksp_sequencer (
 
   // pair readiness
   assign promote = (write_done == PAIRS) & (!read_valid | (read_count == PAIRS));
-  assign x_ready = header_valid & (write_count != PAIRS) & (!read_valid | (read_count > write_count));
+  assign x_ready = pair_ready & (write_count != PAIRS) & (!read_valid | (read_count > write_count));
   assign y_ready = read_valid & (read_count != PAIRS);
   assign select = (phase == SELECT) & !promote;
 
@@ -158,9 +157,8 @@ module ksp_sequencer (
     conflict = conflict & ct_unload & history_valid[2];
   end
 
-  assign beat_ready = (!noc_load | (beat_available & ((index != 4'd0) | header_valid)))
-                    & (!noc_unload | egress_space)
-                    & !conflict;
+  // an x pair is complete in the ingress before it is selected
+  assign beat_ready = (!noc_unload | egress_space) & !conflict;
   assign issue = (phase == SWAP) & beat_ready;
   assign last_beat = beat == 5'd31;
 

@@ -11,11 +11,13 @@ module ksp_slice #(
   input  logic         noc_in_valid,
   output logic         noc_in_ready,
   input  logic [127:0] noc_in_data,
+  input  logic         noc_in_first,
   input  logic         noc_in_last,
 
   output logic         noc_out_valid,
   input  logic         noc_out_ready,
   output logic [127:0] noc_out_data,
+  output logic         noc_out_first,
   output logic         noc_out_last,
 
   input  logic [511:0] ft_in_data,
@@ -25,8 +27,10 @@ module ksp_slice #(
 
   input  logic         ring_in_valid,
   input  logic [31:0]  ring_in_data,
+  input  logic         ring_in_first,
   output logic         ring_out_valid,
   output logic [31:0]  ring_out_data,
+  output logic         ring_out_first,
 
   input  logic         scan_en,
   input  logic         scan_mode,
@@ -64,13 +68,12 @@ module ksp_slice #(
   logic [127:0] load_noc_data;
   logic [127:0] load_ct_data;
 
-  logic         header_valid;
+  logic         pair_ready;
   logic [7:0]   header_exp;
   logic [3:0]   header_xset;
   logic [3:0]   header_yset;
   logic [7:0]   header_tag;
   logic         header_take;
-  logic         beat_available;
   logic         beat_reserve;
   logic         holding;
 
@@ -147,19 +150,20 @@ module ksp_slice #(
   ksp_ingress u_ingress (
     .clk             (clk_core),
     .reset           (core_reset),
+    .scan_mode       (scan_mode),
     .noc_in_valid    (noc_in_valid & rst_core_n),
     .noc_in_ready    (ingress_ready),
     .noc_in_data     (noc_in_data),
+    .noc_in_first    (noc_in_first),
     .noc_in_last     (noc_in_last),
     .hold            (hold),
     .holding         (holding),
-    .header_valid    (header_valid),
+    .pair_ready      (pair_ready),
     .header_exp      (header_exp),
     .header_xset     (header_xset),
     .header_yset     (header_yset),
     .header_tag      (header_tag),
     .header_take     (header_take),
-    .beat_available  (beat_available),
     .beat_reserve    (beat_reserve),
     .load_noc_data   (load_noc_data),
     .packet_accepted (packet_accepted),
@@ -172,6 +176,7 @@ module ksp_slice #(
     .noc_out_valid  (egress_valid),
     .noc_out_ready  (noc_out_ready & rst_core_n),
     .noc_out_data   (noc_out_data),
+    .noc_out_first  (noc_out_first),
     .noc_out_last   (noc_out_last),
     .egress_space   (egress_space),
     .egress_reserve (egress_reserve),
@@ -201,13 +206,12 @@ module ksp_slice #(
     .event_load_exp    (event_load_exp),
     .event_load_set    (event_load_set),
     .engine_busy       (engine_busy),
-    .header_valid      (header_valid),
+    .pair_ready        (pair_ready),
     .header_exp        (header_exp),
     .header_xset       (header_xset),
     .header_yset       (header_yset),
     .header_tag        (header_tag),
     .header_take       (header_take),
-    .beat_available    (beat_available),
     .beat_reserve      (beat_reserve),
     .holding           (holding),
     .egress_space      (egress_space),
@@ -294,8 +298,10 @@ module ksp_slice #(
     .scan_mode       (scan_mode),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
+    .ring_in_first   (ring_in_first),
     .ring_out_valid  (node_valid),
     .ring_out_data   (ring_out_data),
+    .ring_out_first  (ring_out_first),
     .packet_accepted (packet_accepted),
     .packet_error    (packet_error),
     .packet_sent     (packet_sent),

@@ -39,3 +39,47 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# clock-domain crossings, as the specification's section on crossings gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.refresh_seen", "u_ring_node.transfer_request", "u_ring_node.u_registers.refresh_request", "u_ring_node.u_registers.transfer_seen"]
+reason = "request and acknowledge toggles of the ring-to-core and core-to-ring handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.transfer_address", "u_ring_node.transfer_data"]
+reason = "ring-to-core held data, taken in the core only once the synchronized request toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_registers.snapshot"]
+reason = "core-to-ring snapshot of the core registers, held while the refresh toggle crosses and taken into the ring-side shadows only after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1"]
+reason = "core reset input into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset_sync_ring.stage1"]
+reason = "ring reset input into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_reset_sync_fab.stage1"]
+reason = "fabric reset input into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.stage2", "u_reset_sync_ring.stage2"]
+reason = "each domain's synchronized reset level passed into the other domain's synchronizer, so that the ring node sees a core reset and the core a ring reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+reason = "the raw core reset also masks noc_in_valid and noc_out_ready as it asserts, so that no beat moves while the logic behind the port is in reset; every register it reaches is cleared by the synchronized reset in the next two cycles, and at release the synchronized reset still holds them for two cycles"

@@ -14,6 +14,10 @@ module ksp_slice_tb;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int TRANSFER_SPACING = 4;
   localparam int COUNTER_WINDOW = 8;
+  localparam int DRAIN_READS = 1000;
+  localparam int HANG_CYCLES = 60000;
+  localparam int RESETS = 8;
+  localparam int EPISODE_WORDS = 40;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
@@ -44,10 +48,12 @@ module ksp_slice_tb;
   logic noc_in_valid = 1'b0;
   logic noc_in_ready;
   logic [127:0] noc_in_data = '0;
+  logic noc_in_first = 1'b0;
   logic noc_in_last = 1'b0;
   logic noc_out_valid;
   logic noc_out_ready = 1'b0;
   logic [127:0] noc_out_data;
+  logic noc_out_first;
   logic noc_out_last;
   logic [511:0] ft_in_data = '0;
   logic [31:0] ft_in_ctrl = '0;
@@ -55,8 +61,10 @@ module ksp_slice_tb;
   logic [31:0] ft_out_ctrl;
   logic ring_in_valid = 1'b0;
   logic [31:0] ring_in_data = '0;
+  logic ring_in_first = 1'b0;
   logic ring_out_valid;
   logic [31:0] ring_out_data;
+  logic ring_out_first;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
   logic [15:0] scan_in = '0;
@@ -64,10 +72,10 @@ module ksp_slice_tb;
 
   ksp_slice dut (
     .clk_core, .rst_core_n, .clk_fab, .rst_fab_n, .clk_ring, .rst_ring_n,
-    .noc_in_valid, .noc_in_ready, .noc_in_data, .noc_in_last,
-    .noc_out_valid, .noc_out_ready, .noc_out_data, .noc_out_last,
+    .noc_in_valid, .noc_in_ready, .noc_in_data, .noc_in_first, .noc_in_last,
+    .noc_out_valid, .noc_out_ready, .noc_out_data, .noc_out_first, .noc_out_last,
     .ft_in_data, .ft_in_ctrl, .ft_out_data, .ft_out_ctrl,
-    .ring_in_valid, .ring_in_data, .ring_out_valid, .ring_out_data,
+    .ring_in_valid, .ring_in_data, .ring_in_first, .ring_out_valid, .ring_out_data, .ring_out_first,
     .scan_en, .scan_mode, .scan_in, .scan_out
   );
 
@@ -120,6 +128,7 @@ module ksp_slice_tb;
   logic [131:0] egress_beats [MAX_BEATS];
   logic [255:0] twiddle_words [16];
   logic [255:0] coefficient_words [64];
+  logic [255:0] next_coefficient_words [64];
   logic [7:0] set_values [16];
   logic [31:0] case_info [4];
   string case_name = "";
@@ -180,22 +189,40 @@ module ksp_slice_tb;
     foreach (coefficient_words[i])
       if (coefficient_words[i] == '1) fail($sformatf("case %s: coefficient.hex line %0d missing", name, i));
 
-    // ingress packets, lengths and x sets
+    // ingress packets and repairs as the slice sees them, with -1 for a long tail and
+    // -2 for the beats of a header without first
     case_ingress_packets = 0;
     malformed = 0;
     length = 0;
     foreach (case_xset_used[i]) case_xset_used[i] = 1'b0;
     for (int i = 0; i < case_ingress_beats; i++) begin
-      if (ingress_beats[i][131:129] != 0) fail($sformatf("case %s: ingress beat %0d missing or malformed", name, i));
-      if (length == 0) case_xset_used[ingress_beats[i][27:24]] = 1'b1;
-      length++;
-      if (ingress_beats[i][128]) begin
-        if (length != 17) malformed++;
+      if (ingress_beats[i][131:130] != 0) fail($sformatf("case %s: ingress beat %0d missing or malformed", name, i));
+      if (ingress_beats[i][129]) begin
+        if (length > 0) malformed++;
+        case_xset_used[ingress_beats[i][27:24]] = 1'b1;
         case_ingress_packets++;
+        length = 1;
+        if (ingress_beats[i][128]) begin
+          malformed++;
+          length = 0;
+        end
+      end else if (length == 0) begin
+        malformed++;
+        length = -2;
+      end else if (length > 0) begin
+        length++;
+        if (ingress_beats[i][128]) begin
+          if (length != 17) malformed++;
+          length = 0;
+        end else if (length == 17) begin
+          malformed++;
+          length = -1;
+        end
+      end else if (length == -1 && ingress_beats[i][128])
         length = 0;
-      end
     end
-    if (length != 0) fail($sformatf("case %s: the ingress stream ends inside a packet", name));
+    if (length != 0 || !ingress_beats[case_ingress_beats - 1][128])
+      fail($sformatf("case %s: the ingress stream ends inside a packet", name));
     if (case_ingress_packets != 64 * case_planes)
       fail($sformatf("case %s: %0d ingress packets for %0d planes", name, case_ingress_packets, case_planes));
     if (malformed != case_malformed)
@@ -205,7 +232,8 @@ module ksp_slice_tb;
     case_egress_packets = 0;
     length = 0;
     for (int i = 0; i < case_egress_beats; i++) begin
-      if (egress_beats[i][131:129] != 0) fail($sformatf("case %s: egress beat %0d missing or malformed", name, i));
+      if (egress_beats[i][131:130] != 0 || egress_beats[i][129] != (length == 0))
+        fail($sformatf("case %s: egress beat %0d missing or malformed", name, i));
       length++;
       if (egress_beats[i][128]) begin
         if (length != 17) fail($sformatf("case %s: egress packet %0d has %0d beats", name, case_egress_packets, length));
@@ -237,10 +265,12 @@ module ksp_slice_tb;
   int egress_stall_left = 0;
   longint header_cycle [MAX_PACKETS];
 
-  // counted since the last core reset
+  // counted since the last core reset, from the first row 0 header after it
   int packets_in_started = 0;
   int packets_in_done = 0;
   bit ingress_mid_packet = 1'b0;
+  bit ingress_synced = 1'b0;
+  int ingress_packet_beats = 0;
   int packets_out_started = 0;
   int packets_out_done = 0;
 
@@ -250,9 +280,11 @@ module ksp_slice_tb;
   bit ready_watch = 1'b0;
   int ready_rise_edges = 0;
 
-  // restart armed for the next core reset
+  // restart or resume armed for the next core reset
   bit restart_armed = 1'b0;
   int restart_limit = 0;
+  bit resume_armed = 1'b0;
+  int resume_egress_beat = 0;
 
   function automatic string sample_text(input logic [127:0] beat, input int index);
     return $sformatf("(%0d, %0d)", $signed(beat[32 * index +: 16]), $signed(beat[32 * index + 16 +: 16]));
@@ -260,7 +292,8 @@ module ksp_slice_tb;
 
   function automatic string mismatch_text(input logic [131:0] expected, input logic [131:0] got);
     string text;
-    text = $sformatf("expected last=%0d %h, got last=%0d %h", expected[128], expected[127:0], got[128], got[127:0]);
+    text = $sformatf("expected first=%0d last=%0d %h, got first=%0d last=%0d %h", expected[129], expected[128],
+                     expected[127:0], got[129], got[128], got[127:0]);
     if (!egress_mid_packet)
       text = {text, $sformatf(" (header: expected exp %0d column %0d tag %0d xset %0d yset %0d, got exp %0d column %0d tag %0d xset %0d yset %0d)",
                               $signed(expected[7:0]), expected[13:8], expected[23:16], expected[27:24], expected[31:28],
@@ -300,17 +333,25 @@ module ksp_slice_tb;
         fail("noc_in_ready did not rise by the third clk_core edge after rst_core_n rose");
     end
 
+    // pencils as the repair rules form them
     if (noc_in_valid && noc_in_ready) begin
-      if (!ingress_mid_packet) packets_in_started++;
-      ingress_mid_packet = !noc_in_last;
-      if (noc_in_last) packets_in_done++;
+      if (noc_in_first && noc_in_data[13:8] == 0) ingress_synced = 1'b1;
+      if (ingress_synced && noc_in_first) begin
+        packets_in_started++;
+        ingress_packet_beats = 1;
+        ingress_mid_packet = !noc_in_last;
+      end else if (ingress_mid_packet) begin
+        ingress_packet_beats++;
+        if (noc_in_last || ingress_packet_beats == 17) ingress_mid_packet = 1'b0;
+      end
+      packets_in_done = packets_in_started - int'(ingress_mid_packet);
       ingress_next++;
       progress_cycle = core_cycle;
       if (pause_before.exists(ingress_next)) ingress_pause_left = pause_before[ingress_next];
     end
 
     if (noc_out_valid && noc_out_ready) begin
-      got = {3'b000, noc_out_last, noc_out_data};
+      got = {2'b00, noc_out_first, noc_out_last, noc_out_data};
       if (egress_next >= egress_total)
         fail($sformatf("egress beat beyond the %0d expected beats of case %s: last=%0d %h",
                        egress_total, case_name, noc_out_last, noc_out_data));
@@ -342,6 +383,7 @@ module ksp_slice_tb;
     noc_in_valid <= #(DRIVE_DELAY) offer;
     beat = ingress_beats[ingress_next % case_ingress_beats];
     noc_in_data <= #(DRIVE_DELAY) offer ? beat[127:0] : data;
+    noc_in_first <= #(DRIVE_DELAY) offer ? beat[129] : data[1];
     noc_in_last <= #(DRIVE_DELAY) offer ? beat[128] : data[0];
 
     if (egress_stall_left > 0) begin
@@ -387,6 +429,7 @@ module ksp_slice_tb;
     packets_in_started = 0;
     packets_in_done = 0;
     ingress_mid_packet = 1'b0;
+    ingress_synced = 1'b0;
     packets_out_started = 0;
     packets_out_done = 0;
     last_pencils_in = 0;
@@ -396,6 +439,12 @@ module ksp_slice_tb;
     if (restart_armed) begin
       restart_armed = 1'b0;
       restart_stream(restart_limit);
+    end else if (resume_armed) begin
+      // the source goes on where it was, and the egress resumes at a plane of the case
+      resume_armed = 1'b0;
+      egress_next = resume_egress_beat;
+      egress_packet = resume_egress_beat / 17;
+      egress_mid_packet = 1'b0;
     end else begin
       ingress_enable = 1'b0;
       egress_next = 0;
@@ -487,6 +536,9 @@ module ksp_slice_tb;
   int history_in_done [64];
   int history_out_done [64];
 
+  // a data word leaves only right behind its command, idle cycles aside
+  bit ring_out_command_open = 1'b0;
+
   always @(posedge clk_ring) begin
     ring_edge++;
     last_ring_edge_time = $realtime;
@@ -494,9 +546,14 @@ module ksp_slice_tb;
     history_out_done[ring_edge % 64] = packets_out_done;
     if (!rst_ring_n) begin
       if (ring_out_valid) fail("ring_out_valid is 1 while rst_ring_n is 0");
-    end else if (ring_out_valid && !ring_tolerant) begin
-      if (ring_expected_words == 0) fail($sformatf("unexpected ring word %h", ring_out_data));
-      else ring_expected_words--;
+    end else if (ring_out_valid) begin
+      if (!ring_out_first && !ring_out_command_open)
+        fail($sformatf("ring data word %h leaves without its command", ring_out_data));
+      ring_out_command_open = ring_out_first;
+      if (!ring_tolerant) begin
+        if (ring_expected_words == 0) fail($sformatf("unexpected ring word %h", ring_out_data));
+        else ring_expected_words--;
+      end
     end
   end
 
@@ -504,6 +561,7 @@ module ksp_slice_tb;
     #0.001;
     if (ring_out_valid) fail("ring_out_valid still 1 just after rst_ring_n fell");
     ring_expected_words = 0;
+    ring_out_command_open = 1'b0;
   end
 
   // ring transactions, driven 1 ns after a clk_ring edge by one serving process
@@ -517,6 +575,8 @@ module ksp_slice_tb;
   int ring_kind = RING_ACCESS;
   logic [31:0] ring_words [4];
   logic [31:0] ring_outputs [4];
+  bit ring_output_first [4];
+  int ring_double_gap = 0;
   logic [31:0] ring_result = '0;
   bit ring_check = 1'b0;
   logic [31:0] ring_expected = '0;
@@ -558,15 +618,28 @@ module ksp_slice_tb;
     end
     ring_in_valid = 1'b1;
     for (int i = 0; i < count; i++) begin
+      if (i == 2 && ring_double_gap > 0) begin
+        ring_in_valid = 1'b0;
+        ring_in_data = $urandom;
+        repeat (ring_double_gap) ring_phase();
+        ring_in_valid = 1'b1;
+      end
       ring_in_data = ring_words[i];
+      ring_in_first = i % 2 == 0;
       ring_phase();
       if (ring_kind != RING_RAW && !ring_out_valid)
         fail($sformatf("ring word %h not forwarded one clk_ring cycle later", ring_words[i]));
       ring_outputs[i] = ring_out_data;
+      ring_output_first[i] = ring_out_first;
       if (i == 1) ring_data_edge = ring_edge;
     end
     ring_in_valid = 1'b0;
+    ring_in_first = $urandom;
     ring_in_data = $urandom;
+    if (ring_kind != RING_RAW)
+      for (int i = 0; i < count; i++)
+        if (ring_output_first[i] != (i % 2 == 0))
+          fail($sformatf("ring word %h forwarded with first=%0d", ring_words[i], ring_output_first[i]));
     ring_result = ring_outputs[1];
 
     if (ring_kind == RING_ACCESS) begin
@@ -604,13 +677,16 @@ module ksp_slice_tb;
     wait (!ring_pending);
   endtask
 
-  // two writes back to back, the second inside the first one's transfer
+  // two writes back to back, the second inside the first one's transfer, or with gap
+  // idle cycles between them
   task automatic ring_double_write(input logic [7:0] first, input logic [31:0] first_value,
-                                   input logic [7:0] second, input logic [31:0] second_value);
+                                   input logic [7:0] second, input logic [31:0] second_value, input int gap = 0);
     ring_words = '{{8'd0, 1'b1, 15'd0, first}, first_value, {8'd0, 1'b1, 15'd0, second}, second_value};
     ring_kind = RING_DOUBLE;
+    ring_double_gap = gap;
     ring_pending = 1'b1;
     wait (!ring_pending);
+    ring_double_gap = 0;
   endtask
 
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
@@ -655,7 +731,7 @@ module ksp_slice_tb;
   task automatic hold_and_drain(input string what);
     logic [31:0] status;
     ring_write(REG_CONTROL, 32'h1);
-    wait_status(STATUS_DRAINED | STATUS_HOLDING, STATUS_DRAINED | STATUS_HOLDING, 400, what, status);
+    wait_status(STATUS_DRAINED | STATUS_HOLDING, STATUS_DRAINED | STATUS_HOLDING, DRAIN_READS, what, status);
   endtask
 
   task automatic release_hold();
@@ -745,6 +821,9 @@ module ksp_slice_tb;
 
   // power-on, all three resets together
   task automatic power_on();
+    set_stream_mode(0, 100, 0);
+    egress_stall_left = 0;
+    ingress_pause_left = 0;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     rst_fab_n = 1'b0;
@@ -1013,24 +1092,15 @@ module ksp_slice_tb;
     $display("STALLS %0d after %0d packets", value, packets_out_done);
   endtask
 
-  // table writes are taken only when drained, and hold drains the slice at a row-pair boundary
+  // table writes are taken only when drained, and hold drains the slice at a plane boundary
   task automatic run_hold();
     logic [31:0] status;
     logic [3:0] yset;
-    bit corrupt;
     int held_packets;
     power_on();
     use_case("small");
     load_tables(1'b0);
-
-    // y-set coefficients that no x pencil uses are wrong until the hold
     yset = ingress_beats[0][31:28];
-    corrupt = !case_xset_used[yset];
-    if (corrupt) begin
-      hold_and_drain("drain before the y-set words");
-      for (int q = 0; q < 4; q++) table_write(1'b1, 4 * yset + q, ~coefficient_words[4 * yset + q], 1'b1);
-      release_hold();
-    end
     stage_word(~twiddle_words[1]);
     start_stream();
 
@@ -1054,31 +1124,30 @@ module ksp_slice_tb;
     ring_write(REG_TABLE, {23'd0, 1'b0, 2'd0, 6'd4});
     wait_status(STATUS_TABLE_ERROR, STATUS_TABLE_ERROR, 6, "TABLE write before the drain under hold", status);
     ring_write(REG_CLEAR, STATUS_TABLE_ERROR);
-    wait_status(STATUS_DRAINED | STATUS_HOLDING | STATUS_TABLE_ERROR, STATUS_DRAINED | STATUS_HOLDING, 300,
+    wait_status(STATUS_DRAINED | STATUS_HOLDING | STATUS_TABLE_ERROR, STATUS_DRAINED | STATUS_HOLDING, DRAIN_READS,
                 "drain under hold", status);
     if (status != (STATUS_DRAINED | STATUS_HOLDING)) fail($sformatf("STATUS is %h when drained under hold", status));
     @(posedge clk_core);
-    if (ingress_mid_packet || packets_in_done % 2 != 0)
+    if (ingress_mid_packet || packets_in_done % 64 != 0)
       fail($sformatf("hold stopped the ingress after %0d packets%s", packets_in_done, ingress_mid_packet ? " and inside a packet" : ""));
     if (noc_in_ready) fail("noc_in_ready is 1 while holding");
     held_packets = packets_in_done;
     ring_expect(REG_CONTROL, 32'h1, "CONTROL while holding");
 
-    if (corrupt)
-      for (int q = 0; q < 4; q++) table_write(1'b1, 4 * yset + q, coefficient_words[4 * yset + q], 1'b1);
-    else
-      table_write(1'b0, 2, twiddle_words[2], 1'b1);
+    // the plane is complete when holding, so only words with their own values are written
+    for (int q = 0; q < 4; q++) table_write(1'b1, 4 * yset + q, coefficient_words[4 * yset + q], 1'b1);
+    table_write(1'b0, 2, twiddle_words[2], 1'b1);
     ring_expect(REG_STATUS, STATUS_DRAINED | STATUS_HOLDING, "STATUS after table writes under hold");
     if (packets_in_done != held_packets || ingress_mid_packet) fail("NoC beats taken while holding");
-    $display("held after %0d packets, y-set table %s during the hold", held_packets, corrupt ? "repaired" : "rewritten");
+    $display("held after %0d packets, y-set and twiddle words rewritten during the hold", held_packets);
 
     ring_write(REG_CONTROL, 32'h0);
     wait_status(STATUS_HOLDING, 0, 6, "release of hold", status);
     finish_stream(1'b0, 1'b0);
   endtask
 
-  // hold inside the last plane while the plane before it leaves in full, and repair
-  // the last plane's y-set words, wrong until then, under hold
+  // hold inside the first plane, which the slice still takes in full and drains, and
+  // repair the last plane's y-set words, wrong until then, under hold
   task automatic run_hold_planes();
     logic [31:0] status;
     logic [3:0] yset;
@@ -1101,20 +1170,22 @@ module ksp_slice_tb;
     release_hold();
     start_stream();
 
-    wait_packets_in(64 * (case_planes - 1) + 10 + $urandom_range(30, 0));
+    wait_packets_in(10 + $urandom_range(30, 0));
     ring_write(REG_CONTROL, 32'h1);
-    wait_status(STATUS_HOLDING, STATUS_HOLDING, 40, "hold in the last plane", status);
+    wait_status(STATUS_HOLDING, STATUS_HOLDING, DRAIN_READS, "hold in the first plane", status);
+    if (packets_in_done != 64 || ingress_mid_packet)
+      fail($sformatf("holding after %0d ingress packets, expected the 64 rows of the first plane", packets_in_done));
     packets_at_hold = egress_packet;
-    wait_status(STATUS_DRAINED | STATUS_HOLDING, STATUS_DRAINED | STATUS_HOLDING, 400, "drain under hold", status);
-    while (egress_packet < 64 * (case_planes - 1)) begin
+    wait_status(STATUS_DRAINED | STATUS_HOLDING, STATUS_DRAINED | STATUS_HOLDING, DRAIN_READS, "drain under hold", status);
+    while (egress_packet < 64) begin
       @(posedge clk_core);
       if (core_cycle - progress_cycle > PROGRESS_LIMIT)
         fail($sformatf("egress stopped at packet %0d under hold", egress_packet));
     end
     wait_cycles(500);
-    if (egress_packet != 64 * (case_planes - 1) || egress_mid_packet)
-      fail($sformatf("%0d egress packets when drained under hold, expected %0d", egress_packet, 64 * (case_planes - 1)));
-    if (ingress_mid_packet || packets_in_done % 2 != 0)
+    if (egress_packet != 64 || egress_mid_packet)
+      fail($sformatf("%0d egress packets when drained under hold, expected 64", egress_packet));
+    if (ingress_mid_packet || packets_in_done != 64)
       fail($sformatf("hold stopped the ingress after %0d packets%s", packets_in_done, ingress_mid_packet ? " and inside a packet" : ""));
     $display("held after %0d ingress packets, %0d egress packets when holding began", packets_in_done, packets_at_hold);
 
@@ -1246,6 +1317,7 @@ module ksp_slice_tb;
   // are lost and the next one is decoded as a command
   task automatic ring_restart_check(input string what);
     ring_in_valid = 1'b1;
+    ring_in_first = 1'b1;
     ring_in_data = {8'd0, 1'b0, 15'd0, REG_ID};
     @(posedge clk_ring);
     ring_tolerant = 1'b1;
@@ -1261,13 +1333,15 @@ module ksp_slice_tb;
     last_transfer_edge = -100;
     ring_in_data = {8'd0, 1'b0, 15'd0, REG_ID};
     ring_phase();
-    if (!ring_out_valid || ring_out_data != {8'hFF, 1'b0, 15'd0, REG_ID})
-      fail($sformatf("%s: the first command after the reset came out as valid=%0d %h", what, ring_out_valid, ring_out_data));
+    if (!ring_out_valid || !ring_out_first || ring_out_data != {8'hFF, 1'b0, 15'd0, REG_ID})
+      fail($sformatf("%s: the first command after the reset came out as valid=%0d first=%0d %h", what, ring_out_valid,
+                     ring_out_first, ring_out_data));
+    ring_in_first = 1'b0;
     ring_in_data = $urandom;
     ring_phase();
     ring_in_valid = 1'b0;
     ring_in_data = $urandom;
-    if (!ring_out_valid || ring_out_data != SLICE_ID)
+    if (!ring_out_valid || ring_out_first || ring_out_data != SLICE_ID)
       fail($sformatf("%s: the first read after the reset returned valid=%0d %h", what, ring_out_valid, ring_out_data));
   endtask
 
@@ -1381,9 +1455,350 @@ module ksp_slice_tb;
     finish_stream(1'b0, 1'b0);
   endtask
 
+  // middle-pass growth of 8, and a z-style plane with the unity set on its y pass
+  task automatic run_growth8();
+    run_stream_case("growth8");
+  endtask
+
+  task automatic run_unity();
+    power_on();
+    use_case("unity");
+    if (set_values[12] != 8'h01 || coefficient_words[48] != {16{16'h4000}}) fail("set 12 of the unity case is not the unity set");
+    load_tables(1'b0);
+    start_stream();
+    finish_stream(1'b0, 1'b0);
+  endtask
+
+  task automatic wait_ingress_beat(input int beat, input string what);
+    longint start;
+    start = core_cycle;
+    while (ingress_next < beat) begin
+      @(posedge clk_core);
+      if (core_cycle - start > HANG_CYCLES) fail($sformatf("hang: %s, ingress at beat %0d of %0d", what, ingress_next, beat));
+    end
+  endtask
+
+  task automatic wait_egress_packets(input int packets, input string what);
+    longint start;
+    start = core_cycle;
+    while (packets_out_done < packets) begin
+      @(posedge clk_core);
+      if (core_cycle - start > HANG_CYCLES)
+        fail($sformatf("hang: %s, %0d of %0d egress packets after %0d cycles", what, packets_out_done, packets, HANG_CYCLES));
+    end
+  endtask
+
+  // a core reset inside an ingress row of plane 1 and an egress column of plane 0, after
+  // which the source sends the rest of plane 1 and the slice must wait for row 0 of plane 2
+  task automatic run_reset_core_packet();
+    int plane_beats;
+    int cut_row;
+    int cut_column;
+    longint start;
+    power_on();
+    use_case("reset_packet");
+    if (case_planes != 4 || case_malformed == 0) fail("the reset_packet case needs four planes and repairs");
+    load_tables(1'b0);
+    plane_beats = 17 * 64;
+    set_stream_mode(0, 100, 0);
+    start_stream();
+
+    start = core_cycle;
+    do begin
+      @(posedge clk_core);
+      #(core_period * 0.3);
+      if (core_cycle - start > HANG_CYCLES) fail("no cycle inside both an ingress row of plane 1 and an egress packet");
+    end while (!(ingress_mid_packet && egress_mid_packet && packets_in_started >= 64 + 20 && packets_in_started < 64 + 50
+                 && ingress_packet_beats > 1 && ingress_packet_beats < 16));
+    cut_row = packets_in_started - 1;
+    cut_column = egress_packet;
+
+    // the source pauses before plane 2 until the sets are back
+    resume_egress_beat = 2 * plane_beats;
+    resume_armed = 1'b1;
+    ingress_limit = 2 * plane_beats;
+    rst_core_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_core_n = 1'b1;
+    $display("core reset inside ingress row %0d and egress column %0d", cut_row - 64, cut_column);
+
+    wait_ingress_beat(2 * plane_beats, "rest of plane 1 after the core reset");
+    wait_cycles(100);
+    if (packets_in_started != 0) fail($sformatf("%0d packets counted before row 0 of plane 2", packets_in_started));
+    load_sets();
+    expect_status_flags(0, "after the rest of plane 1 was dropped");
+    ring_expect(REG_PENCILS_IN, 32'h0, "PENCILS_IN after the rest of plane 1 was dropped");
+    ring_expect(REG_PENCILS_OUT, 32'h0, "PENCILS_OUT after the core reset");
+    @(negedge clk_core);
+    ingress_limit = ingress_total;
+    finish_stream(1'b1, 1'b0);
+  endtask
+
+  // ring reset of this slice alone inside a stream of back-to-back packets, with the node's
+  // framing followed word by word
+  task automatic run_reset_ring_packet();
+    logic [4:0] set_shadow [16];
+    logic [31:0] command;
+    logic [31:0] word;
+    logic [31:0] expected;
+    int resets [RESETS];
+    int reset_index;
+    int live_from;
+    int last_write;
+    int total;
+    int kind;
+    int first_live_commands;
+    bit open;
+
+    power_on();
+    foreach (set_shadow[i]) set_shadow[i] = '0;
+    foreach (resets[r]) resets[r] = EPISODE_WORDS * r + 20 + 2 * $urandom_range(6, 0) + r % 2;
+    total = EPISODE_WORDS * RESETS + 20;
+    reset_index = 0;
+    live_from = 0;
+    last_write = -100;
+    first_live_commands = 0;
+    open = 1'b0;
+    command = '0;
+    ring_tolerant = 1'b1;
+    ring_phase();
+    ring_in_valid = 1'b1;
+
+    for (int n = 0; n < total; n++) begin
+      // commands on even words, data on odd, and the first word the node decodes after
+      // every other reset is a read of ID or a write of a set for this slice
+      if (n % 2 == 0) begin
+        kind = n == live_from && n > 0 ? 4 * (reset_index / 2 % 2) : $urandom_range(5, 0);
+        if (kind == 4 && n - last_write < 6) kind = 1;
+        case (kind)
+          0: command = {8'd0, 1'b0, 15'($urandom), REG_ID};
+          1: command = {8'd0, 1'b0, 15'($urandom), REG_SET + 8'($urandom_range(15, 0))};
+          2: command = {8'd0, 1'b0, 15'($urandom), REG_CONTROL};
+          3: command = {8'd0, 1'b0, 15'($urandom), REG_RING_STATUS};
+          4: command = {8'd0, 1'b1, 15'($urandom), REG_SET + 8'($urandom_range(15, 0))};
+          default: command = {8'($urandom_range(255, 1)), 1'($urandom), 15'($urandom), 8'($urandom)};
+        endcase
+        if (n == live_from && n > 0) first_live_commands++;
+        word = command;
+      end else if (command[31:24] == 0 && command[23]) begin
+        word = {27'd0, 5'($urandom)};
+      end else begin
+        // a data word that would write CONTROL, CLEAR or a set if taken for a command
+        kind = $urandom_range(17, 0);
+        word = {8'd0, 1'b1, 15'($urandom), kind == 0 ? REG_CONTROL : kind == 1 ? REG_CLEAR : REG_SET + 8'(kind - 2)};
+      end
+      ring_in_first = n % 2 == 0;
+      ring_in_data = word;
+
+      // a reset of 40 ns, and the two words under the synchronizer are lost
+      if (reset_index < RESETS && n == resets[reset_index]) begin
+        rst_ring_n = 1'b0;
+        live_from = n + 6;
+        open = 1'b0;
+        last_write = -100;
+        foreach (set_shadow[i]) set_shadow[i] = '0;
+      end
+      if (reset_index < RESETS && n == resets[reset_index] + 4) begin
+        rst_ring_n = 1'b1;
+        reset_index++;
+      end
+      ring_phase();
+
+      if (n < live_from) begin
+        if (ring_out_valid) fail($sformatf("ring word %h taken in or just after a ring reset came out", word));
+      end else if (n % 2 == 0) begin
+        if (!ring_out_valid || !ring_out_first || ring_out_data != {word[31:24] - 8'd1, word[23:0]})
+          fail($sformatf("command %h (word %0d, first decoded %0d) came out as valid=%0d first=%0d %h", word, n,
+                         live_from, ring_out_valid, ring_out_first, ring_out_data));
+        open = 1'b1;
+      end else if (!open) begin
+        if (ring_out_valid) fail($sformatf("data word %h without its command came out as %h", word, ring_out_data));
+      end else begin
+        expected = word;
+        if (command[31:24] == 0 && !command[23])
+          case (command[7:0])
+            REG_ID: expected = SLICE_ID;
+            REG_CONTROL, REG_RING_STATUS: expected = '0;
+            default: expected = {27'd0, set_shadow[command[3:0]]};
+          endcase
+        if (!ring_out_valid || ring_out_first || ring_out_data != expected)
+          fail($sformatf("data word %h after command %h (word %0d) came out as valid=%0d first=%0d %h, expected %h", word,
+                         command, n, ring_out_valid, ring_out_first, ring_out_data, expected));
+        if (command[31:24] == 0 && command[23]) begin
+          set_shadow[command[3:0]] = word[4:0];
+          last_write = n;
+        end
+        open = 1'b0;
+      end
+    end
+    ring_in_valid = 1'b0;
+    ring_in_first = 1'b0;
+    ring_phase();
+    ring_tolerant = 1'b0;
+    ring_expected_words = 0;
+    last_transfer_edge = ring_edge;
+    if (first_live_commands != RESETS / 2) fail("not every other reset was followed by a command in its first word");
+
+    // no register holds a word that was not written to it
+    for (int s = 0; s < 16; s++) ring_expect(REG_SET + 8'(s), {27'd0, set_shadow[s]}, "SET after ring resets in a packet stream");
+    ring_expect(REG_CONTROL, 32'h0, "CONTROL after ring resets in a packet stream");
+    ring_expect(REG_RING_STATUS, 32'h0, "RING_STATUS after ring resets in a packet stream");
+    expect_status_flags(0, "after ring resets in a packet stream");
+  endtask
+
+  // hold after row 19 takes effect after row 63, and a table change under hold applies
+  // from the next plane on
+  task automatic run_hold_mid_plane();
+    logic [31:0] status;
+    int changed;
+    int reads;
+    power_on();
+    use_case("hold_table");
+    foreach (next_coefficient_words[i]) next_coefficient_words[i] = '1;
+    $readmemh("tests/cases/hold_table/coefficient_next.hex", next_coefficient_words);
+    foreach (next_coefficient_words[i])
+      if (next_coefficient_words[i] == '1) fail($sformatf("coefficient_next.hex line %0d missing", i));
+    load_tables(1'b0);
+    set_stream_mode(0, 100, 0);
+    start_stream();
+
+    wait_packets_in(20);
+    ring_write(REG_CONTROL, 32'h1);
+    reads = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      if (packets_in_started > 64) fail("a row of the next plane was taken under hold");
+      reads++;
+      if (reads > DRAIN_READS) fail($sformatf("not holding after %0d reads, %0d rows taken", reads, packets_in_done));
+    end while (!(status & STATUS_HOLDING));
+    if (packets_in_done != 64 || ingress_mid_packet)
+      fail($sformatf("holding after %0d rows, expected the plane's 64", packets_in_done));
+
+    // drained only when the plane's y pencils have left the engine
+    do begin
+      ring_read(REG_STATUS, status);
+      reads++;
+      if (reads > DRAIN_READS) fail($sformatf("not drained after %0d reads", reads));
+    end while (!(status & STATUS_DRAINED));
+    if (packets_out_started < 62) fail($sformatf("drained with only %0d columns of the plane sent", packets_out_started));
+    while (egress_packet < 64) begin
+      @(posedge clk_core);
+      if (core_cycle - progress_cycle > PROGRESS_LIMIT) fail($sformatf("egress stopped at packet %0d under hold", egress_packet));
+    end
+    wait_cycles(300);
+    if (egress_packet != 64 || egress_mid_packet || packets_in_started != 64 || noc_in_ready)
+      fail($sformatf("under hold: %0d egress packets, %0d ingress packets, noc_in_ready %0d", egress_packet,
+                     packets_in_started, noc_in_ready));
+
+    changed = 0;
+    for (int w = 0; w < 64; w++)
+      if (next_coefficient_words[w] != coefficient_words[w]) begin
+        table_write(1'b1, w, next_coefficient_words[w], 1'b1);
+        changed++;
+      end
+    if (changed == 0) fail("the hold_table case changes no coefficient word");
+    ring_expect(REG_STATUS, STATUS_DRAINED | STATUS_HOLDING, "STATUS after the table change under hold");
+    $display("held at the end of plane 0, %0d coefficient words changed", changed);
+    release_hold();
+    finish_stream(1'b0, 1'b0);
+  endtask
+
+  // the source stops between the rows of a pair of plane 1, later inside a packet of
+  // plane 2, each time until the plane before has left in full
+  task automatic run_pause_pair();
+    int pair;
+    int row;
+    int pause_pair_beat;
+    int pause_packet_beat;
+    power_on();
+    use_case("small");
+    load_tables(1'b0);
+    stream_repeats = 3;
+    set_stream_mode(0, 100, 0);
+    pair = $urandom_range(30, 1);
+    row = $urandom_range(63, 0);
+    pause_pair_beat = 17 * (64 + 2 * pair + 1);
+    pause_packet_beat = 17 * (128 + row) + $urandom_range(15, 1);
+    @(negedge clk_core);
+    restart_stream(pause_pair_beat);
+
+    wait_ingress_beat(pause_pair_beat, $sformatf("rows of plane 1 up to row %0d", 2 * pair));
+    wait_egress_packets(64, $sformatf("plane 0 while the source waits before row %0d of plane 1", 2 * pair + 1));
+    @(negedge clk_core);
+    ingress_limit = pause_packet_beat;
+    wait_ingress_beat(pause_packet_beat, "plane 1 and part of plane 2");
+    wait_egress_packets(128, $sformatf("plane 1 while the source waits inside row %0d of plane 2", row));
+    $display("paused before row %0d of plane 1 and inside row %0d of plane 2", 2 * pair + 1, row);
+    @(negedge clk_core);
+    ingress_limit = ingress_total;
+    finish_stream(1'b0, 1'b0);
+  endtask
+
+  // the second of two writes two ring cycles apart is dropped with overrun, and at the
+  // specified spacing both land, in the core as well
+  task automatic run_ring_back_to_back();
+    logic [4:0] values [16];
+    logic [4:0] first_value;
+    logic [4:0] second_value;
+    logic [31:0] status;
+    int first_set;
+    int second_set;
+    power_on();
+    foreach (values[s]) values[s] = '0;
+
+    for (int round = 0; round < 4; round++) begin
+      first_set = $urandom_range(15, 0);
+      second_set = (first_set + $urandom_range(15, 1)) % 16;
+      first_value = ~values[first_set];
+      second_value = ~values[second_set];
+      ring_double_write(REG_SET + 8'(first_set), {27'd0, first_value}, REG_SET + 8'(second_set), {27'd0, second_value});
+      values[first_set] = first_value;
+      ring_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after back-to-back writes");
+      ring_expect(REG_SET + 8'(first_set), {27'd0, values[first_set]}, "first of back-to-back writes");
+      ring_expect(REG_SET + 8'(second_set), {27'd0, values[second_set]}, "second of back-to-back writes");
+      ring_write(REG_RING_STATUS, 32'h1);
+      ring_expect(REG_RING_STATUS, 32'h0, "RING_STATUS after clearing overrun");
+
+      first_value = 5'($urandom);
+      second_value = ~values[second_set];
+      ring_double_write(REG_SET + 8'(first_set), {27'd0, first_value}, REG_SET + 8'(second_set), {27'd0, second_value},
+                        TRANSFER_SPACING - 2);
+      values[first_set] = first_value;
+      values[second_set] = second_value;
+      ring_expect(REG_RING_STATUS, 32'h0, "RING_STATUS after writes at the specified spacing");
+      ring_expect(REG_SET + 8'(first_set), {27'd0, values[first_set]}, "first of two spaced writes");
+      ring_expect(REG_SET + 8'(second_set), {27'd0, values[second_set]}, "second of two spaced writes");
+    end
+
+    // hold reaches the core from either position of a spaced pair
+    ring_double_write(REG_CONTROL, 32'h1, REG_SET + 8'd3, {27'd0, ~values[3]}, TRANSFER_SPACING - 2);
+    values[3] = ~values[3];
+    wait_status(STATUS_HOLDING, STATUS_HOLDING, 10, "hold written first of a spaced pair", status);
+    ring_double_write(REG_SET + 8'd3, {27'd0, ~values[3]}, REG_CONTROL, 32'h0, TRANSFER_SPACING - 2);
+    values[3] = ~values[3];
+    wait_status(STATUS_HOLDING, 0, 10, "hold cleared second of a spaced pair", status);
+    ring_expect(REG_SET + 8'd3, {27'd0, values[3]}, "SET3 after spaced pairs with CONTROL");
+    ring_expect(REG_RING_STATUS, 32'h0, "RING_STATUS after spaced pairs with CONTROL");
+
+    // back to back, the release of hold is lost
+    ring_double_write(REG_CONTROL, 32'h1, REG_CONTROL, 32'h0);
+    ring_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after back-to-back CONTROL writes");
+    ring_expect(REG_CONTROL, 32'h1, "CONTROL after back-to-back writes");
+    wait_status(STATUS_HOLDING, STATUS_HOLDING, 10, "hold after back-to-back CONTROL writes", status);
+    repeat (4) begin
+      ring_read(REG_STATUS, status);
+      if (!(status & STATUS_HOLDING)) fail("the dropped CONTROL write reached the core");
+    end
+    ring_write(REG_RING_STATUS, 32'h1);
+    release_hold();
+    ring_expect(REG_RING_STATUS, 32'h0, "RING_STATUS at the end");
+  endtask
+
   // each run in its own process keeps the compiled code small
   event run_start;
   bit run_done = 1'b0;
+  string run_name = "";
+  string run_names [$];
 
   initial begin
     int seed;
@@ -1399,28 +1814,51 @@ module ksp_slice_tb;
     foreach (history_out_done[i]) history_out_done[i] = 0;
     foreach (header_cycle[i]) header_cycle[i] = 0;
     $display("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
-    if (!(test_name inside {"workload", "random", "fullscale", "derivative", "malformed", "gaps", "ring", "hold",
-                            "hold_planes", "reset_core", "reset_ring", "reset_all"}))
-      fail({"unknown test ", test_name});
+
+    // +test=a,b runs a and then b
+    foreach (test_name[i]) begin
+      if (test_name[i] != ",") run_name = {run_name, string'(test_name[i])};
+      if (test_name[i] == "," || i == test_name.len() - 1) begin
+        run_names.push_back(run_name);
+        run_name = "";
+      end
+    end
+    foreach (run_names[i])
+      if (!(run_names[i] inside {"workload", "random", "fullscale", "derivative", "malformed", "gaps", "ring", "hold",
+                                 "hold_planes", "reset_core", "reset_ring", "reset_all", "growth8", "unity",
+                                 "reset_core_packet", "reset_ring_packet", "hold_mid_plane", "pause_pair",
+                                 "ring_back_to_back"}))
+        fail({"unknown test ", run_names[i]});
     #0;
-    -> run_start;
-    wait (run_done);
-    #1;
+    foreach (run_names[i]) begin
+      run_name = run_names[i];
+      run_done = 1'b0;
+      -> run_start;
+      wait (run_done);
+      #1;
+    end
     if (!failed) $display("BENCH PASS");
     $finish;
   end
 
-  always @(run_start) if (test_name == "workload") begin run_workload(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "random") begin run_random(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "fullscale") begin run_fullscale(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "derivative") begin run_stream_case("derivative"); run_done = 1'b1; end
-  always @(run_start) if (test_name == "malformed") begin run_malformed(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "gaps") begin run_gaps(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "ring") begin run_ring(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "hold") begin run_hold(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "hold_planes") begin run_hold_planes(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "reset_core") begin run_reset_core(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "reset_ring") begin run_reset_ring(); run_done = 1'b1; end
-  always @(run_start) if (test_name == "reset_all") begin run_reset_all(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "workload") begin run_workload(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "random") begin run_random(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "fullscale") begin run_fullscale(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "derivative") begin run_stream_case("derivative"); run_done = 1'b1; end
+  always @(run_start) if (run_name == "malformed") begin run_malformed(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "gaps") begin run_gaps(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "ring") begin run_ring(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "hold") begin run_hold(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "hold_planes") begin run_hold_planes(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "reset_core") begin run_reset_core(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "reset_ring") begin run_reset_ring(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "reset_all") begin run_reset_all(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "growth8") begin run_growth8(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "unity") begin run_unity(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "reset_core_packet") begin run_reset_core_packet(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "reset_ring_packet") begin run_reset_ring_packet(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "hold_mid_plane") begin run_hold_mid_plane(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "pause_pair") begin run_pause_pair(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "ring_back_to_back") begin run_ring_back_to_back(); run_done = 1'b1; end
 
 endmodule

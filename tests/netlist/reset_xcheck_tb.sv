@@ -14,7 +14,7 @@ module reset_xcheck_tb;
   localparam realtime SAMPLE_PERIOD = 0.1;
   localparam realtime SAMPLE_OFFSET = 0.037;
 
-  localparam int OUTPUTS = 6;
+  localparam int OUTPUTS = 8;
 
   logic clk_core = 1'b0;
   logic clk_fab = 1'b0;
@@ -26,10 +26,12 @@ module reset_xcheck_tb;
   wire         noc_in_ready;
   wire         noc_out_valid;
   wire         noc_out_last;
+  wire         noc_out_first;
   wire [127:0] noc_out_data;
   wire [511:0] ft_out_data;
   wire [31:0]  ft_out_ctrl;
   wire         ring_out_valid;
+  wire         ring_out_first;
   wire [31:0]  ring_out_data;
   wire [15:0]  scan_out;
 
@@ -43,10 +45,12 @@ module reset_xcheck_tb;
     .noc_in_valid   (1'b0),
     .noc_in_ready   (noc_in_ready),
     .noc_in_data    (128'd0),
+    .noc_in_first   (1'b0),
     .noc_in_last    (1'b0),
     .noc_out_valid  (noc_out_valid),
     .noc_out_ready  (1'b1),
     .noc_out_data   (noc_out_data),
+    .noc_out_first  (noc_out_first),
     .noc_out_last   (noc_out_last),
     .ft_in_data     (512'd0),
     .ft_in_ctrl     (32'd0),
@@ -54,8 +58,10 @@ module reset_xcheck_tb;
     .ft_out_ctrl    (ft_out_ctrl),
     .ring_in_valid  (1'b0),
     .ring_in_data   (32'd0),
+    .ring_in_first  (1'b0),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
+    .ring_out_first (ring_out_first),
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
     .scan_in        (16'd0),
@@ -80,8 +86,10 @@ module reset_xcheck_tb;
       0: return "noc_in_ready";
       1: return "noc_out_valid";
       2: return "noc_out_last";
-      3: return "ring_out_valid";
-      4: return "ft_out_ctrl";
+      3: return "noc_out_first";
+      4: return "ring_out_valid";
+      5: return "ring_out_first";
+      6: return "ft_out_ctrl";
       default: return "scan_out";
     endcase
   endfunction
@@ -91,8 +99,10 @@ module reset_xcheck_tb;
       0: return (^noc_in_ready) === 1'bx;
       1: return (^noc_out_valid) === 1'bx;
       2: return (^noc_out_last) === 1'bx;
-      3: return (^ring_out_valid) === 1'bx;
-      4: return (^ft_out_ctrl) === 1'bx;
+      3: return (^noc_out_first) === 1'bx;
+      4: return (^ring_out_valid) === 1'bx;
+      5: return (^ring_out_first) === 1'bx;
+      6: return (^ft_out_ctrl) === 1'bx;
       default: return (^scan_out) === 1'bx;
     endcase
   endfunction
@@ -101,8 +111,9 @@ module reset_xcheck_tb;
   // and the feedthrough control is cleared from the third fabric edge
   function automatic bit output_checked(int index);
     case (index)
-      2: return $realtime >= CORE_RESET;
-      4: return fab_edges >= 3;
+      2, 3: return $realtime >= CORE_RESET;
+      5: return $realtime >= RING_RESET;
+      6: return fab_edges >= 3;
       default: return 1'b1;
     endcase
   endfunction
@@ -143,8 +154,10 @@ module reset_xcheck_tb;
       0: return $sformatf("%b", noc_in_ready);
       1: return $sformatf("%b", noc_out_valid);
       2: return $sformatf("%b", noc_out_last);
-      3: return $sformatf("%b", ring_out_valid);
-      4: return $sformatf("%h", ft_out_ctrl);
+      3: return $sformatf("%b", noc_out_first);
+      4: return $sformatf("%b", ring_out_valid);
+      5: return $sformatf("%b", ring_out_first);
+      6: return $sformatf("%h", ft_out_ctrl);
       default: return $sformatf("%h", scan_out);
     endcase
   endfunction

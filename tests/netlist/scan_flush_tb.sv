@@ -16,10 +16,12 @@ module scan_flush_tb;
   wire         noc_in_ready;
   wire         noc_out_valid;
   wire         noc_out_last;
+  wire         noc_out_first;
   wire [127:0] noc_out_data;
   wire [511:0] ft_out_data;
   wire [31:0]  ft_out_ctrl;
   wire         ring_out_valid;
+  wire         ring_out_first;
   wire [31:0]  ring_out_data;
 
   ksp_slice dut (
@@ -32,10 +34,12 @@ module scan_flush_tb;
     .noc_in_valid   (1'b0),
     .noc_in_ready   (noc_in_ready),
     .noc_in_data    (128'd0),
+    .noc_in_first   (1'b0),
     .noc_in_last    (1'b0),
     .noc_out_valid  (noc_out_valid),
     .noc_out_ready  (1'b0),
     .noc_out_data   (noc_out_data),
+    .noc_out_first  (noc_out_first),
     .noc_out_last   (noc_out_last),
     .ft_in_data     (512'd0),
     .ft_in_ctrl     (32'd0),
@@ -43,8 +47,10 @@ module scan_flush_tb;
     .ft_out_ctrl    (ft_out_ctrl),
     .ring_in_valid  (1'b0),
     .ring_in_data   (32'd0),
+    .ring_in_first  (1'b0),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
+    .ring_out_first (ring_out_first),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in),

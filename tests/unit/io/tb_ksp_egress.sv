@@ -8,7 +8,9 @@ module tb_ksp_egress;
   logic         noc_out_valid;
   logic         noc_out_ready = 1'b0;
   logic [127:0] noc_out_data;
+  logic         noc_out_first;
   logic         noc_out_last;
+  bit           first_due = 1'b1;
   logic         egress_space;
   logic         egress_reserve = 1'b0;
   logic         egress_first = 1'b0;
@@ -108,6 +110,9 @@ module tb_ksp_egress;
       end else begin
         if (noc_out_data !== expected_beat[0] || noc_out_last !== expected_last[0])
           $error("beat %0d is %h last %b, expected %h last %b", received, noc_out_data, noc_out_last, expected_beat[0], expected_last[0]);
+        if (noc_out_first !== first_due)
+          $error("beat %0d has first %b", received, noc_out_first);
+        first_due = noc_out_last;
         void'(expected_beat.pop_front());
         void'(expected_last.pop_front());
       end

@@ -23,8 +23,10 @@ module tb_ksp_ring_node;
 
   logic         ring_in_valid = 1'b0;
   logic [31:0]  ring_in_data = '0;
+  logic         ring_in_first = 1'b0;
   logic         ring_out_valid;
   logic [31:0]  ring_out_data;
+  logic         ring_out_first;
   logic         ring_out_pin;
 
   logic         packet_accepted = 1'b0;
@@ -76,8 +78,10 @@ module tb_ksp_ring_node;
     .scan_mode       (1'b0),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
+    .ring_in_first   (ring_in_first),
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
+    .ring_out_first  (ring_out_first),
     .packet_accepted (packet_accepted),
     .packet_error    (packet_error),
     .packet_sent     (packet_sent),
@@ -179,6 +183,7 @@ module tb_ksp_ring_node;
       ring_cycle();
       ring_in_valid = 1'b0;
       ring_in_data = $urandom;
+      ring_in_first = 1'($urandom);
     end
   endtask
 
@@ -188,9 +193,10 @@ module tb_ksp_ring_node;
     ring_cycle();
     ring_in_valid = 1'b1;
     ring_in_data = command;
+    ring_in_first = 1'b1;
     ring_cycle();
     command_out = ring_out_data;
-    if (!ring_out_valid || command_out !== {hop - 8'd1, command[23:0]})
+    if (!ring_out_valid || !ring_out_first || command_out !== {hop - 8'd1, command[23:0]})
       fail($sformatf("command %h left as %h", command, command_out));
     ring_in_valid = 1'b0;
     ring_in_data = $urandom;
@@ -201,9 +207,10 @@ module tb_ksp_ring_node;
     end
     ring_in_valid = 1'b1;
     ring_in_data = data;
+    ring_in_first = 1'b0;
     ring_cycle();
     data_out = ring_out_data;
-    if (!ring_out_valid)
+    if (!ring_out_valid || ring_out_first)
       fail("data word lost");
     if ((hop != 0 || write) && data_out !== data)
       fail($sformatf("data word %h changed to %h", data, data_out));
@@ -231,6 +238,7 @@ module tb_ksp_ring_node;
     for (int i = 0; i < 4; i++) begin
       ring_in_valid = 1'b1;
       ring_in_data = words[i];
+      ring_in_first = i % 2 == 0;
       ring_cycle();
     end
     ring_in_valid = 1'b0;
@@ -470,6 +478,54 @@ module tb_ksp_ring_node;
     write_and_wait(CONTROL, 32'h1);
     ring_idle(1);
     check_core_copies(1'b1);
+
+    // framing: stray data words are dropped, and a command without its data
+    // word is forwarded but not executed
+    ring_idle(2);
+    ring_in_valid = 1'b1;
+    ring_in_first = 1'b0;
+    ring_in_data = 32'h0;
+    ring_cycle();
+    if (ring_out_valid)
+      fail("stray data word forwarded");
+    ring_idle(1);
+    ring_in_valid = 1'b1;
+    ring_in_first = 1'b1;
+    ring_in_data = {8'd0, 1'b1, 15'd0, CONTROL};
+    ring_cycle();
+    if (!ring_out_valid || !ring_out_first || ring_out_data !== {8'd255, 1'b1, 15'd0, CONTROL})
+      fail("command before a command not forwarded");
+    ring_in_data = {8'd0, 1'b0, 15'd0, ID};
+    ring_cycle();
+    if (!ring_out_valid || !ring_out_first)
+      fail("second command not forwarded");
+    ring_in_first = 1'b0;
+    ring_in_data = 32'h0;
+    ring_cycle();
+    if (!ring_out_valid || ring_out_first || ring_out_data !== ksp_pkg::SLICE_ID)
+      fail($sformatf("data word after the second command is %h", ring_out_data));
+    ring_in_data = 32'h0;
+    ring_cycle();
+    if (ring_out_valid)
+      fail("second data word after one command forwarded");
+    ring_idle(10);
+    check_core_copies(1'b1);
+
+    // after a ring reset every word up to the first command is dropped
+    reset_ring(50);
+    ring_in_valid = 1'b1;
+    ring_in_first = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      ring_in_data = {8'd0, 1'b1, 15'd0, SET0};
+      ring_cycle();
+      if (ring_reset == 1'b0 && ring_out_valid)
+        fail("data word forwarded after a ring reset before any command");
+    end
+    ring_idle(1);
+    expect_read(ID, ksp_pkg::SLICE_ID);
+    write_and_wait(CONTROL, 32'h0);
+    ring_idle(10);
+    check_core_copies(1'b0);
 
     $display("ring node: shadows at most %0d core cycles old", oldest_match);
     $display("ring node: %0d of 24 writes applied before a core reset, %0d of 23 before a ring reset", applied_before_core_reset, applied_before_ring_reset);

@@ -8,7 +8,7 @@ rtl=${RTL:-$root/rtl}
 sram=${SRAM_WRAPPER:-$rtl/ksp_sram_sp.sv}
 macros=${MACROS:-$root/tb/macros}
 seed=${SEED:-1}
-depth=${INGRESS_DEPTH:-8}
+depth=${INGRESS_DEPTH:-32}
 scenarios=${*:-sustained pauses single drain random}
 
 sources="$rtl/ksp_pkg.sv $sram $rtl/ksp_clock_gate.sv \

@@ -5,14 +5,13 @@ module tb_ingress (
   input  logic         hold,
   output logic         holding,
 
-  output logic         header_valid,
+  output logic         pair_ready,
   output logic [7:0]   header_exp,
   output logic [3:0]   header_xset,
   output logic [3:0]   header_yset,
   output logic [7:0]   header_tag,
   input  logic         header_take,
 
-  output logic         beat_available,
   input  logic         beat_reserve,
   output logic [127:0] load_noc_data,
 
@@ -22,13 +21,15 @@ module tb_ingress (
   import tb_sequencer_pkg::*;
 
   localparam int LATENCY = ksp_pkg::LOAD_LAT;
+  localparam int PLANE_ITEMS = ROWS * ITEMS_PER_PENCIL;
 
   int           item;
   int           pause_left;
+  int           headers;
   int           pushed;
   int           reserved;
   int           popped;
-  int           header_pencil;
+  int           taken;
   logic [127:0] delivery [1:LATENCY];
   logic         pop_delay [1:LATENCY-1];
   logic         boundary;
@@ -37,19 +38,26 @@ module tb_ingress (
   logic [127:0] next_header;
 
   assign arrived_items = item;
-  assign beat_available = (pushed - reserved - int'(beat_reserve)) > 0;
   assign load_noc_data = delivery[LATENCY];
 
-  // hold stops the stream in front of the header of an even row
-  assign boundary = (item % ITEMS_PER_PENCIL == 0) & ((item / ITEMS_PER_PENCIL) % 2 == 0);
+  // hold stops the stream in front of the header of row 0
+  assign boundary = item % PLANE_ITEMS == 0;
+
+  // two complete rows whose headers are not taken are the next pair
+  assign pair_ready = (pushed / 16 - taken - int'(header_take)) == 2;
+
+  assign next_header = header_beat(taken);
+  assign header_exp = next_header[7:0];
+  assign header_tag = next_header[23:16];
+  assign header_xset = next_header[27:24];
+  assign header_yset = next_header[31:28];
 
   always_comb begin
     arrive = 1'b0;
     arrive_header = item % ITEMS_PER_PENCIL == 0;
-    next_header = header_beat(item / ITEMS_PER_PENCIL);
     if (item < pencils() * ITEMS_PER_PENCIL && pause_left == 0) begin
       if (arrive_header)
-        arrive = !(hold & boundary) & (!header_valid | header_take);
+        arrive = !(hold & boundary) & (headers - taken < 2);
       else
         arrive = (pushed - popped) < ingress_depth;
     end
@@ -59,11 +67,11 @@ module tb_ingress (
     if (reset) begin
       item <= 0;
       pause_left <= pause_before[0];
+      headers <= 0;
       pushed <= 0;
       reserved <= 0;
       popped <= 0;
-      header_valid <= 1'b0;
-      header_pencil <= -1;
+      taken <= 0;
       holding <= 1'b0;
       for (int stage = 1; stage < LATENCY; stage++)
         pop_delay[stage] <= 1'b0;
@@ -76,35 +84,28 @@ module tb_ingress (
       end else if (arrive) begin
         item <= item + 1;
         pause_left <= pause_before[item + 1];
-        if (!arrive_header)
+        if (arrive_header)
+          headers <= headers + 1;
+        else
           pushed <= pushed + 1;
-      end
-
-      // header register
-      if (arrive & arrive_header) begin
-        header_valid <= 1'b1;
-        header_pencil <= item / ITEMS_PER_PENCIL;
-        header_exp <= next_header[7:0];
-        header_tag <= next_header[23:16];
-        header_xset <= next_header[27:24];
-        header_yset <= next_header[31:28];
-      end else if (header_take) begin
-        header_valid <= 1'b0;
       end
 
       // reservations and delivery
       if (beat_reserve) begin
         if (pushed == reserved)
           fail($sformatf("beat reserved with none buffered at item %0d", item));
+        if (reserved / 32 >= pushed / 32)
+          fail($sformatf("beat %0d reserved before its pair was complete", reserved));
         if (header_take != (reserved % 16 == 0))
           fail($sformatf("header take %0b at data beat %0d", header_take, reserved));
         reserved <= reserved + 1;
       end
       if (header_take) begin
-        if (!header_valid)
-          fail("header taken while none is valid");
-        if (header_pencil != reserved / 16)
-          fail($sformatf("header of pencil %0d taken with beat %0d", header_pencil, reserved));
+        if (taken == headers)
+          fail("header taken while none is held");
+        if (taken != reserved / 16)
+          fail($sformatf("header of pencil %0d taken with beat %0d", taken, reserved));
+        taken <= taken + 1;
       end
       // as in the ingress, a reserved beat keeps its entry until it is delivered
       delivery[1] <= beat_reserve ? data_beat(reserved / 16, reserved % 16) : 'x;

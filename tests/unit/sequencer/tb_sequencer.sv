@@ -22,13 +22,12 @@ module tb_sequencer;
   logic         engine_busy;
   logic         engine_resident;
 
-  logic         header_valid;
+  logic         pair_ready;
   logic [7:0]   header_exp;
   logic [3:0]   header_xset;
   logic [3:0]   header_yset;
   logic [7:0]   header_tag;
   logic         header_take;
-  logic         beat_available;
   logic         beat_reserve;
   logic         holding;
   logic [127:0] load_noc_data;
@@ -83,13 +82,12 @@ module tb_sequencer;
     .event_load_exp    (event_load_exp),
     .event_load_set    (event_load_set),
     .engine_busy       (engine_busy),
-    .header_valid      (header_valid),
+    .pair_ready        (pair_ready),
     .header_exp        (header_exp),
     .header_xset       (header_xset),
     .header_yset       (header_yset),
     .header_tag        (header_tag),
     .header_take       (header_take),
-    .beat_available    (beat_available),
     .beat_reserve      (beat_reserve),
     .holding           (holding),
     .egress_space      (egress_space),
@@ -166,13 +164,12 @@ module tb_sequencer;
     .reset          (reset),
     .hold           (hold),
     .holding        (holding),
-    .header_valid   (header_valid),
+    .pair_ready     (pair_ready),
     .header_exp     (header_exp),
     .header_xset    (header_xset),
     .header_yset    (header_yset),
     .header_tag     (header_tag),
     .header_take    (header_take),
-    .beat_available (beat_available),
     .beat_reserve   (beat_reserve),
     .load_noc_data  (load_noc_data),
     .arrived_items  (arrived_items)
@@ -501,6 +498,9 @@ module tb_sequencer;
       fail($sformatf("drained with %0d of %0d row beats written", write_beats, 16 * pencil));
     if (read_beats != BEATS_PER_PLANE * (pencil / ROWS))
       fail($sformatf("drained with %0d of %0d column beats read", read_beats, BEATS_PER_PLANE * (pencil / ROWS)));
+    for (int a = 0; a < 2048; a++)
+      if (unread[a] != 2'b00)
+        fail($sformatf("drained with word %h of the corner-turn still to be read", a));
     repeat (300) begin
       @(posedge clk);
       if (!drained || event_valid)
@@ -551,7 +551,7 @@ module tb_sequencer;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("ingress_depth=%d", ingress_depth))
-      ingress_depth = 8;
+      ingress_depth = 32;
     void'($urandom(seed));
     errors = 0;
     egress_stall_percent = 0;
@@ -581,7 +581,7 @@ module tb_sequencer;
       "drain": begin
         planes = 4;
         egress_stall_percent = 10;
-        hold_before = '{0, 10, 64, 100, 128, 200, 256};
+        hold_before = '{0, 64, 128, 192, 256};
       end
       "random": begin
         planes = 5;
@@ -589,8 +589,8 @@ module tb_sequencer;
         for (int i = 0; i < planes * ROWS * ITEMS_PER_PENCIL; i++)
           if ($urandom_range(99) < 3)
             pause_before[i] = $urandom_range(60, 1);
-        hold_before.push_back(2 * $urandom_range(40, 1));
-        hold_before.push_back(2 * $urandom_range(150, 60));
+        hold_before.push_back(ROWS * $urandom_range(2, 1));
+        hold_before.push_back(ROWS * $urandom_range(5, 3));
       end
       default: begin
         $fatal(1, "unknown scenario %s", scenario);

@@ -73,7 +73,7 @@
       "+test=random +seed=11",
       "+test=fullscale,growth8",
       "+test=derivative,unity",
-      "+test=malformed",
+      "+test=malformed,hold_repair",
       "+test=gaps,pause_pair +seed=5",
       "+test=ring,ring_back_to_back +seed=7",
       "+test=hold,hold_mid_plane +seed=3",

@@ -17,6 +17,7 @@ RESET_PACKET_PLANES = 4
 CUT_ROW = 21
 CUT_BEATS = 7
 STRAY_ROW = 40
+HOLD_CUT_BEATS = 9
 
 
 # sample and coefficient sources
@@ -434,6 +435,30 @@ def case_hold_table():
     return Case("hold_table", sets, registers, rows, next_sets=next_sets, next_plane=1)
 
 
+def case_hold_repair():
+    rng = random.Random(1111)
+    sets = {2: random_coefficients(rng), 3: random_coefficients(rng)}
+    registers = [0] * 16
+    registers[2] = km.set_register(-1, False)
+    registers[3] = km.set_register(1, True)
+    rows = []
+    for plane in range(3):
+        samples = [random_samples(rng) for _ in range(km.ROWS)]
+        exponents = [rng.randint(-4, 4) for _ in range(km.ROWS)]
+        rows += plane_rows(rng, samples, exponents, [2] * km.ROWS, 0xB0 + plane, 3)
+
+    # row 63 of plane 0 is cut short by the first of the next row, row 63 of plane 1 is a header alone
+    ingress = []
+    for number, row in enumerate(rows):
+        beats = km.packet_beats(row)
+        if number == km.ROWS - 1:
+            beats = beats[:1 + HOLD_CUT_BEATS]
+        elif number == 2 * km.ROWS - 1:
+            beats = [(1, 1, beats[0][2])]
+        ingress += beats
+    return Case("hold_repair", sets, registers, rows, ingress)
+
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -445,6 +470,7 @@ CASES = {
     "unity": case_unity,
     "reset_packet": case_reset_packet,
     "hold_table": case_hold_table,
+    "hold_repair": case_hold_repair,
 }
 
 

@@ -1703,6 +1703,37 @@ module ksp_slice_tb;
     finish_stream(1'b0, 1'b0);
   endtask
 
+  // hold at the end of two planes whose row 63 is repaired. The cut row 63 of plane 0
+  // leaves the header of plane 1 parked in the port register until the release, and the
+  // header-only row 63 of plane 1 is taken from the port register while noc_in_ready is low.
+  task automatic run_hold_repair();
+    logic [31:0] status;
+    power_on();
+    use_case("hold_repair");
+    if (case_planes != 3 || case_malformed != 2) fail("the hold_repair case needs three planes and two repairs");
+    load_tables(1'b0);
+    set_stream_mode(0, 100, 0);
+    start_stream();
+
+    for (int plane = 0; plane < 2; plane++) begin
+      wait_packets_in(64 * plane + 20);
+      ring_write(REG_CONTROL, 32'h1);
+      wait_status(STATUS_DRAINED | STATUS_HOLDING, STATUS_DRAINED | STATUS_HOLDING, DRAIN_READS,
+                  $sformatf("drain under hold at the end of plane %0d", plane), status);
+      wait_egress_packets(64 * (plane + 1), $sformatf("plane %0d under hold", plane));
+      wait_cycles(300);
+
+      // the parked header of plane 1 counts as started
+      if (packets_in_started != 64 * (plane + 1) + int'(plane == 0) || packets_in_done != 64 * (plane + 1)
+          || egress_packet != 64 * (plane + 1) || egress_mid_packet || noc_in_ready)
+        fail($sformatf("held at the end of plane %0d: %0d ingress packets started, %0d egress packets, noc_in_ready %0d",
+                       plane, packets_in_started, egress_packet, noc_in_ready));
+      release_hold();
+    end
+    $display("held at the cut row 63 of plane 0 and the header-only row 63 of plane 1");
+    finish_stream(1'b1, 1'b0);
+  endtask
+
   // the source stops between the rows of a pair of plane 1, later inside a packet of
   // plane 2, each time until the plane before has left in full
   task automatic run_pause_pair();
@@ -1827,7 +1858,7 @@ module ksp_slice_tb;
       if (!(run_names[i] inside {"workload", "random", "fullscale", "derivative", "malformed", "gaps", "ring", "hold",
                                  "hold_planes", "reset_core", "reset_ring", "reset_all", "growth8", "unity",
                                  "reset_core_packet", "reset_ring_packet", "hold_mid_plane", "pause_pair",
-                                 "ring_back_to_back"}))
+                                 "ring_back_to_back", "hold_repair"}))
         fail({"unknown test ", run_names[i]});
     #0;
     foreach (run_names[i]) begin
@@ -1860,5 +1891,6 @@ module ksp_slice_tb;
   always @(run_start) if (run_name == "hold_mid_plane") begin run_hold_mid_plane(); run_done = 1'b1; end
   always @(run_start) if (run_name == "pause_pair") begin run_pause_pair(); run_done = 1'b1; end
   always @(run_start) if (run_name == "ring_back_to_back") begin run_ring_back_to_back(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "hold_repair") begin run_hold_repair(); run_done = 1'b1; end
 
 endmodule

@@ -706,5 +706,7 @@ straps at a 2.4 um pitch. With about 81 mA drawn (17 mW of macros and about
 40 mW of logic at 0.7 V) over 12 feed points of each rail, each point serves
 about 7 mA. A hand estimate with 0.4 ohm a square on M7 to M9 gives about
 7.5 mV (1.1%) of spreading in the top mesh and 2.4 mV (0.3%) in M5 to M7, so
-about 1.5% of the 3% budget. This is an estimate, and static IR drop has not
-yet been analyzed on the layout.
+about 1.5% of the 3% budget. This estimate does not hold. The first sign-off
+run (run 008 in runs/) measured 103.5 mW and a static drop of 8.54% on VDD
+and 7.57% on VSS, worst at work-buffer macro 3 next to a VDD feed point, so
+the macros' own straps and vias are the first place to look.

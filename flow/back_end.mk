@@ -5,7 +5,7 @@ KIT_GDS = $(wildcard build/kit/gds/*.gds)
 # the SRAMs have no layout in the kit, so their cells stay empty in the stream
 GDS_ALLOW_EMPTY := fake.*
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 
 cts: $(BUILD)/4_cts.odb
 
@@ -19,9 +19,16 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(BACK_END_TCL)
 	$(call run,$(OPENROAD) flow/route.tcl,5_route)
 	@grep "^route:" $(LOGS)/5_route.log
 
+# the last setup and hold misses are repaired on the routed block, with extracted parasitics
+eco: $(BUILD)/5_eco.odb
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl $(BACK_END_TCL)
+	$(call run,$(OPENROAD) flow/eco.tcl,5_eco)
+	@grep "^eco:" $(LOGS)/5_eco.log
+
 finish: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl $(BACK_END_TCL) scripts/check_vt.py
+$(BUILD)/6_final.odb: $(BUILD)/5_eco.odb flow/finish.tcl $(BACK_END_TCL) scripts/check_vt.py
 	$(call run,$(OPENROAD) flow/finish.tcl,6_finish)
 	@grep "^finish:" $(LOGS)/6_finish.log
 	$(PYTHON) scripts/check_vt.py $(BUILD)/6_final.v $(BUILD)/6_final.def
@@ -60,7 +67,7 @@ routed-image: $(BUILD)/6_final.odb flow/image.py
 # every step runs even when an earlier check fails, and the target fails if any did
 signoff:
 	$(MAKE) clean-build
-	$(MAKE) ci-place cts route finish gds views
+	$(MAKE) ci-place cts route eco finish gds views
 	status=0; \
 	signoff run signoff/ksp_slice.toml -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) final-checks || status=1; \

@@ -2,7 +2,7 @@ source flow/load.tcl
 source flow/settings_back_end.tcl
 
 set ::clock_tree_built 1
-read_checkpoint $build/5_route.odb $back_end_corners $func_sdc
+read_checkpoint $build/5_eco.odb $back_end_corners $func_sdc
 set block [ord::get_db_block]
 
 # filler

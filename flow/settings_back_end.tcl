@@ -27,6 +27,9 @@ set route_repair_timing 1
 # detailed route
 set droute_end_iteration 12
 
+# repair on the routed block
+set eco_repair 0
+
 # finish
-set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set physical_cell_patterns {TAPCELL_* FILLER*}

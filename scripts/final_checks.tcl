@@ -44,7 +44,8 @@ expect {$utilization <= 75.0} [format "utilization %.1f%% over 75%%" $utilizatio
 # clk_fab arrival at the stage registers
 # both edge stages are port registers, so their arrivals are held to 5% of the fabric period, the port register rule
 set period [expr {[get_property [get_clocks clk_fab] period]}]
-set limit [expr {0.05 * $period}]
+set limit_pct [expr {[info exists ::env(FT_SKEW_LIMIT_PCT)] ? $::env(FT_SKEW_LIMIT_PCT) : 5.0}]
+set limit [expr {$limit_pct / 100.0 * $period}]
 set arrivals {}
 foreach stage {west mid east} {
     set low ""

@@ -125,6 +125,19 @@ def read_chains(path):
     return chains
 
 
+# the net a buffer tree is fed from, since repair buffers the scan enable
+def buffered_source(net, instances, drivers):
+    for _ in range(64):
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            return net
+        cell, pins = instances[found[0][0]]
+        if not (cell == "assign" or cell.startswith(("BUF", "HB"))):
+            return net
+        net = pins["A"]
+    return net
+
+
 # walk from scan_out back to scan_in
 def trace_chain(chain, instances, drivers):
     flops = []
@@ -149,8 +162,9 @@ def trace_chain(chain, instances, drivers):
         elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins["A"]
-        elif cell.startswith("AND2") and "scan_en" in (pins["A"], pins["B"]) and not flops:
-            net = pins["B"] if pins["A"] == "scan_en" else pins["A"]
+        elif cell.startswith("AND2") and not flops and "scan_en" in (
+                buffered_source(pins["A"], instances, drivers), buffered_source(pins["B"], instances, drivers)):
+            net = pins["B"] if buffered_source(pins["A"], instances, drivers) == "scan_en" else pins["A"]
         elif cell.startswith("SDFH") and pin == "QN":
             flops.append(name)
             inversions += 1

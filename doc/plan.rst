@@ -48,7 +48,7 @@ SRAMs, clock gates and synchronizers are instantiated through the wrappers
 ``ksp_pkg``.
 
 The number of operator lanes is the top-level parameter ``LANES``. The
-implemented and verified value is 4, and elaboration stops on any other value.
+implemented and tested value is 4, and elaboration stops on any other value.
 Two lanes (120 cycles per pencil) are accepted by the requirements but are not
 implemented, so the parameter is a documented limitation.
 

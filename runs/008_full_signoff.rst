@@ -52,6 +52,13 @@ specification (section Power grid), which assumed 57 mW. The run measured
 drop is in the macro's own straps and vias rather than in the top mesh. This
 was not analyzed further.
 
+The data slew misses lie on the mid-to-east runs of the feedthrough. For
+``east_data[139]`` the placement repair put one BUFx3 beside the mid-span
+stage, at (112.5, 133.1 um), which drives 119 um of wire to the east stage.
+Repair buffers join no region, and the lane region between the stages is
+exclusive, so no buffer stands along the run. Adding such buffers to the lane
+region, as ``adopt_new_cells`` already does for the fences, is the fix to try.
+
 Not run
 -------
 

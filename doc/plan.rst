@@ -708,5 +708,6 @@ about 7 mA. A hand estimate with 0.4 ohm a square on M7 to M9 gives about
 7.5 mV (1.1%) of spreading in the top mesh and 2.4 mV (0.3%) in M5 to M7, so
 about 1.5% of the 3% budget. This estimate does not hold. The first sign-off
 run (run 008 in runs/) measured 103.5 mW and a static drop of 8.54% on VDD
-and 7.57% on VSS, worst at work-buffer macro 3 next to a VDD feed point, so
-the macros' own straps and vias are the first place to look.
+and 7.57% on VSS. The drop is spread over the core (3.1% at the mean engine
+cell), so the M5 straps, which leave up to 5.4 um of 18 nm followpin to each
+cell, must be denser and wider.

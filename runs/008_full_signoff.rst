@@ -48,9 +48,24 @@ rtl                   112 of 14,412 registers                   row-exponent rin
 
 The static drop is far above the hand estimate of about 1.5% in the
 specification (section Power grid), which assumed 57 mW. The run measured
-103.5 mW, and the worst point lies next to a VDD bump (140.5, 60 um), so the
-drop is in the macro's own straps and vias rather than in the top mesh. This
-was not analyzed further.
+103.5 mW. The worst point is the VDD pin of work-buffer macro 3 (0.640 V), but
+the drop is spread over the whole core, which points at the lower grid rather
+than at the macro. From ``ir/VDD.voltage.csv`` of the run, standard-cell pins
+only:
+
+=========== ============ ============= ==========
+Band        Lowest (V)   1st pct (V)   Mean (V)
+=========== ============ ============= ==========
+engine      0.6609       0.6679        0.6780
+crossbar    0.6740       0.6766        0.6801
+banks       0.6701       0.6735        0.6796
+gap         0.6549       0.6670        0.6785
+lane        0.6751       0.6775        0.6828
+=========== ============ ============= ==========
+
+The mean engine cell sees 3.1% of drop. Cells draw through the 18 nm M1 and
+M2 followpins, which run up to 5.4 um to the nearest M5 strap (0.12 um at a
+10.8 um pitch), so a denser and wider M5 layer is the first change to try.
 
 The data slew misses lie on the mid-to-east runs of the feedthrough. For
 ``east_data[139]`` the placement repair put one BUFx3 beside the mid-span

@@ -107,6 +107,8 @@ figure, and runs/007 and runs/008 give the causes. In short:
 - The repair stage on the routed block (`make eco`, `flow/eco.tcl`) stops with
   `RSZ-0074`, so it is switched off (`eco_repair` 0) and passes the routed
   block on unchanged.
+- Static IR drop is 8.54% on VDD against 3%, spread over the core: the M5
+  straps are too sparse for the 18 nm followpins.
 - The `rtl` check cannot pair the registers of the row-exponent rings, which
   synthesis maps through a memory and renames (112 of 14,412 registers). The
   `equiv` check of the final against the synthesized netlist passes.

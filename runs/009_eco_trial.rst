@@ -22,7 +22,19 @@ where extraction has 162 failing endpoints at FF::
 Legalization then moved 5,760 cells, and 11,021 nets would have been routed
 again. The trial was stopped there, since the repair did not act on the
 extracted misses. The repair must see the extracted parasitics for the nets
-that it does not change and global routes for those it does. The next attempt
-routes the design globally in the repair session before the extracted
-parasitics are read, and fixes the feedthrough port inverters by hand (fence
-and size) instead of by ``repair_timing``.
+that it does not change and global routes for those it does. 
+A second trial routed the whole design globally in the repair session,
+estimated every net from those routes and then read the extraction over them,
+so that the resizer would measure extracted nets and estimate the ones that it
+changes from global routes. It stopped in the setup repair on a net whose
+global route missed one of its 37 pins::
+
+    eco: global-route estimate, setup -64.85212393038034 ps, hold -69.83155748244785 ps
+    eco: routed, setup -103.78881129374376 ps (tns -1703.5104506247824), hold -24.285684671506257 ps (tns -1561.3581601175795)
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7254/Y' and net 'net7254' at grid (120555, 28785): found route to 36 pins, expected 37
+
+The repair stage therefore stays switched off. The next attempt leaves
+``repair_timing`` out: the feedthrough port inverters are fenced with their
+stage and sized by hand, and hold is mended with delay cells inserted on the
+failing scan inputs (``insert_buffer -load_pins`` with a buffer and net name),
+both on the extracted block.

@@ -7,4 +7,4 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 006,2026-12-23,see record,global route probe after placement (two floorplans),-268.0 (variant; base -1227.5),-6146 (base -96224),n/a (ideal clocks),0 (base 1845),n/a,75982,see record,runs/006_floorplan_probe.rst
 007,2026-12-24,aaf88e7,detailed route (full pass to GDS),-103.8,-1703.5,-24.3 (extracted; 8202 hold cells at CTS),0 (global route; 55 after the second route),0 (9 iterations),95199,23141 (59%),runs/007_full_pass.rst
 008,2026-12-24,aaf88e7,signoff run (both modes and every corner),-97.1,see record,-24.3,n/a,0 (kit deck),95199,13866 cells + 9139 macros,runs/008_full_signoff.rst
-009,2026-12-24,c5c8d8e,repair trial on the routed block (stopped),-103.8 (before),-1703.5 (before),-24.3 (before),n/a,n/a,95199,n/a,runs/009_eco_trial.rst
+009,2026-12-24,c5c8d8e,two repair trials on the routed block (stopped),-103.8 (before),-1703.5 (before),-24.3 (before),n/a,n/a,95199,n/a,runs/009_eco_trial.rst

@@ -434,9 +434,9 @@ stages are not gated.
 Floorplan
 =========
 
-The die is 1.6:1, long side east to west. The core area is (synthesized cell
-area + 9,139 um2 of macros) / 0.52. The section Results gives the outline
-recomputed from the first synthesis. Bands from south to north:
+The die is 1.6:1, long side east to west. The core area was (synthesized cell
+area + 9,139 um2 of macros) / 0.52 at the RTL freeze, and the section Results
+gives the outline that this froze. Bands from south to north:
 
 * Engine band: the twiddle table in the south-west corner (mirrored, pins
   facing east) and the coefficient table in the south-east corner (pins facing
@@ -658,10 +658,12 @@ Results
 Outline
 -------
 
-The outline is recomputed from each synthesis by the floorplan stage. The
-frozen RTL (section RTL freeze) synthesizes to 84,750 cells with 11,307 um2
-of cell area, so the core area is ``(11,307 + 9,139) / 0.52 = 39,319 um2``.
-At 1.6:1 and with 1.08 um between the die edge and the core this gives:
+The outline was derived from the synthesis of the RTL at its freeze (section
+RTL freeze): 84,750 cells with 11,307 um2 of cell area, so the core area is
+``(11,307 + 9,139) / 0.52 = 39,319 um2``. At 1.6:1 and with 1.08 um between
+the die edge and the core this gives the figures below. Since the freeze the
+floorplan stage takes the die size as set, so that a later synthesis cannot
+move the outline.
 
 ============================ ==========================================
 Figure                       Value
@@ -695,19 +697,66 @@ above: die 253.584 x 158.490 um (die area 40,190.528 um2), core 251.424 x
 a reason from a report, a review or a failing test, and it is recorded in
 runs/.
 
+One change has been made since. The ``rtl`` check of the first sign-off run
+could not pair 112 registers of the row exponent store, because synthesis
+mapped each ring's ``logic [7:0] entry [16]`` through a memory and named the
+bits by 64-bit halves. The rings are now packed arrays, which synthesis names
+bit by bit as it does the other registers. The logic is the same, and the
+bench passes unchanged. The frozen outline stands, and the floorplan stage
+now takes it as set (its cell area grew by 102 um2, to 52.3% at the
+floorplan).
+
 Power grid
 ----------
 
-The followpins on M1 and M2 are 0.018 um wide. The straps are 0.12 um on M5,
-0.288 um on M6 and 0.544 um on M7, all at a 10.8 um pitch, and 2.0 um on M8
-and M9, 1.0 um apart, at a 10 um pair pitch (2.0 um is the widest that the
-grid generator accepts on these layers). The macros join on their own M5
-straps at a 2.4 um pitch. With about 81 mA drawn (17 mW of macros and about
-40 mW of logic at 0.7 V) over 12 feed points of each rail, each point serves
-about 7 mA. A hand estimate with 0.4 ohm a square on M7 to M9 gives about
-7.5 mV (1.1%) of spreading in the top mesh and 2.4 mV (0.3%) in M5 to M7, so
-about 1.5% of the 3% budget. This estimate does not hold. The first sign-off
-run (run 008 in runs/) measured 103.5 mW and a static drop of 8.54% on VDD
-and 7.57% on VSS. The drop is spread over the core (3.1% at the mean engine
-cell), so the M5 straps, which leave up to 5.4 um of 18 nm followpin to each
-cell, must be denser and wider.
+The followpins on M1 and M2 are 0.018 um wide. The straps are:
+
+====== ========= ========= ======== ==============================================
+Layer  Width um  Space um  Pitch um Purpose
+====== ========= ========= ======== ==============================================
+M5     0.12      0.072     7.2      cell rows, from the followpins
+M6     0.288     0.096     10.8
+M7     0.544     0.16      10.8
+M8     2.0       1.0       6.0      the widest that the LEF allows on M8
+M9     4.0       1.0       10.0     pairs centred on the 40 um bump columns
+====== ========= ========= ======== ==============================================
+
+The SRAMs join on their own M5 straps at a 2.4 um pitch over their M4 pins.
+The work-buffer register files also have M6 and M7 straps of their own at a
+3.6 um pitch, tied to M8, because each draws about 5.2 mW in 6.1 x 16.8 um,
+some 20 times the power density of the logic, and the core's M7 straps at
+10.8 um leave some of them uncrossed.
+
+At 103.5 mW and 0.7 V each rail carries about 148 mA through its 12 bumps.
+The first sign-off run (run 008 in runs/) measured 8.54% on VDD and 7.57% on
+VSS with M5 at 10.8 um, M8 at 10 um and M9 2.0 um wide. Most of the drop was
+spreading in M8 and M9 around each 2 x 2 um feed point, plus a local drop
+below M7 that grows with the square of the M5 pitch and the sideways run in
+M6 at the register files. A static analysis of the placed block with the
+sign-off resistances (run 010) read 9.00% and 8.02% for the old grid, about
+0.45 points above sign-off, and 2.37% and 2.29% for the grid above, fed at
+the same points.
+
+Closure
+-------
+
+The stages keep to the following rules, each from a miss of the first
+sign-off run (run 008).
+
+* The inverters behind the feedthrough stages' QN outputs stand in the fence
+  of the stage at their port's edge, so each drives a short wire to its pin.
+* Every port that switches meets a buffer or an inverter. Ports whose net
+  reaches other cells get a BUFx2 at the pin after placement, and new cells
+  at an ``ft_`` or ``ring_`` port join the fence at that edge. A repair
+  buffer between two lane fences joins the lane, so that the buffers of the
+  mid-to-east run stand along it.
+* Each clock-tree leaf buffer is moved to the median of its registers before
+  legalization. The tree builder had left some up to 50 um away where the
+  channels between the SRAMs are full, and their leaf wires then reached
+  138 ps of clock slew at TT against 60 ps.
+* Hold is repaired at global route with 25 ps of margin, because the
+  extracted hold at FF came out 11 to 24 ps below the global-route estimate.
+* The repair on the routed block swaps cells between the RVT and LVT twins of
+  one footprint, which changes no wire: LVT on failing setup paths at the
+  extracted parasitics, RVT on failing hold paths where setup has 100 ps of
+  room.

@@ -29,6 +29,36 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_sink_cluster_diameter \
     -balance_levels -repair_clock_nets -dont_use_dummy_load
 
+# leaf buffers beside their registers
+# the tree builder leaves some leaf buffers up to 50 um from their registers where the channels between the SRAMs
+# are full, and the long leaf wire then breaks the clock slew limit. Each leaf buffer is put at the median of its sinks.
+set moved_leaves 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            set xs {}
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set middle [expr {[llength $xs] / 2}]
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {[lindex [lsort -integer $xs] $middle] - [$master getWidth] / 2}] \
+        [expr {[lindex [lsort -integer $ys] $middle] - [$master getHeight] / 2}]
+    incr moved_leaves
+}
+puts "cts: $moved_leaves leaf buffers moved to their registers"
+
 # register leaves of a tree, up to its clock gates
 proc register_leaves {root_net} {
     set leaves {}

@@ -1,20 +1,22 @@
 source flow/load.tcl
 source flow/settings_back_end.tcl
 
-# timing repair on the routed block, on extracted parasitics at both corners
+# repair on the routed block, on extracted parasitics at both corners
+# repair_timing stops here with RSZ-0074, because it estimates changed nets from global routes that a routed
+# database lacks. Cells are swapped by hand instead, between the rvt and lvt twins of one footprint: lvt on failing
+# setup paths, rvt on failing hold paths. No wire changes.
 set ::clock_tree_built 1
 read_checkpoint $build/5_route.odb $back_end_corners $func_sdc
 set block [ord::get_db_block]
-set_dont_use $place_dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# with the repair switched off the routed block passes through unchanged
 if {!$eco_repair} {
     write_db $build/5_eco.odb
     puts "eco: repair switched off, the routed block is passed on"
     exit 0
 }
 
+# extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rc/rcx_patterns.rules
 write_spef $build/5_eco_before.spef
@@ -27,47 +29,69 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1
 sta::redirect_file_end
 
-
-# cell and place of every instance, to find what the repair touches
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-remember_placed
-
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-unset_dont_use $hold_delay_cells
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "eco: hold repair stopped, $message"
-}
-set_dont_use $hold_delay_cells
-puts "eco: [adopt_new_cells] repair cells placed in their fence"
-detailed_placement
-global_connect
-
-# the wires of every net on a new, resized or moved cell are rerouted
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+# setup: lvt twins on the failing paths
+# the cells of a round are listed before any is replaced, since a change frees the timer's paths
+set swapped 0
+for {set round 0} {$round < $eco_swap_rounds} {incr round} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_path_count -endpoint_path_count 1 \
+                          -slack_max $setup_margin] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                set cell [get_cells -of_objects $pin]
+                dict set cells [get_full_name $cell] [get_property $cell ref_name]
+            }
         }
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set changed 0
+    dict for {cell master} $cells {
+        if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] && [get_lib_cells -quiet */$twin] ne ""} {
+            replace_cell [sta::find_instance $cell] $twin
+            incr changed
+        }
     }
+    incr swapped $changed
+    puts "eco: round $round, $changed cells to lvt, setup [worst_slack -max] ps (tns [total_negative_slack -max])"
+    if {$changed == 0} break
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
-check_antennas -report_file $reports/5_eco_antennas.txt
+
+# hold: rvt twins on the failing paths, where setup has room
+# the paths are read from the timer's report before any cell is replaced, since a change frees the timer's paths
+set slowed 0
+for {set round 0} {$round < $eco_swap_rounds} {incr round} {
+    sta::redirect_file_begin $reports/5_eco_hold.txt
+    report_checks -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin -digits 2
+    sta::redirect_file_end
+    set cells {}
+    set report [open $reports/5_eco_hold.txt]
+    foreach line [split [read $report] \n] {
+        if {[regexp {\s[\^v] (\S+) \((\S+_ASAP7_75t_L)\)$} $line -> name master]} {
+            set pin [sta::find_pin $name]
+            if {$pin ne "NULL" && [get_property $pin direction] eq "output" &&
+                [get_property $pin slack_max] > $eco_hold_setup_room} {
+                dict set cells [get_full_name [get_cells -of_objects $pin]] $master
+            }
+        }
+    }
+    close $report
+    set changed 0
+    dict for {cell master} $cells {
+        regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R twin
+        if {[get_lib_cells -quiet */$twin] ne ""} {
+            replace_cell [sta::find_instance $cell] $twin
+            incr changed
+        }
+    }
+    incr slowed $changed
+    puts "eco: round $round, $changed cells to rvt, hold [worst_slack -min] ps (tns [total_negative_slack -min])"
+    if {$changed == 0} break
+}
+puts "eco: $swapped cells to lvt, $slowed to rvt, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+
+# cells keep their footprint and pins, so the wires stand
 write_db $build/5_eco.odb
+sta::redirect_file_begin $reports/5_eco_after.txt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1
+sta::redirect_file_end

@@ -10,7 +10,7 @@ read_sdc constraints/ksp_slice.func.sdc
 
 set block [ord::get_db_block]
 
-# outline from the synthesized area
+# synthesized area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,22 +22,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# the die is 1.6:1 and the core sits inside it by core_margin on every side
-set a $die_aspect
+# the outline frozen with the rtl, the core inside it by core_margin on every side
+lassign $die_size die_width die_height
 set m $core_margin
-set die_height [expr {(2*$m*($a+1) + sqrt(pow(2*$m*($a+1), 2) - 4*$a*(4*$m*$m - $core_target))) / (2*$a)}]
-set core_height [expr {round(($die_height - 2*$m) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2*$m}]
-set die_width [expr {round($die_height * $a / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2*$m}]
+set core_height [expr {$die_height - 2*$m}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 source $kit/tracks/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core target %.1f um2" $cell_area $macro_area $core_target]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um, utilization %.1f%%" \
     $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -195,16 +191,40 @@ if {$ring_right < $east_left} {
     odb::dbBox_create $rest [dbu $ring_right] [dbu $lane_bottom] [dbu $east_left] [dbu $core_top]
 }
 set rest_group [odb::dbGroup_create $rest lane]
+
+# the inverters behind the stages' QN outputs join the stage at their port's edge, so that they drive a short wire
+proc port_fence {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[string match ft_in* [$bterm getName]]} {
+                return ft_west
+            }
+            if {[string match ft_out* [$bterm getName]]} {
+                return ft_east
+            }
+        }
+    }
+    return lane
+}
+
 set rest_count 0
+set port_count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {([string match u_feedthrough.* $name] && ![regexp {^u_feedthrough\.(west|mid|east)_} $name])
         || [string match u_reset_sync_fab.* $name]} {
-        $rest_group addInst $inst
-        incr rest_count
+        set group [port_fence $inst]
+        [$block findGroup $group] addInst $inst
+        if {$group eq "lane"} {
+            incr rest_count
+        } else {
+            incr port_count
+        }
     }
 }
-puts "floorplan: lane holds $rest_count other feedthrough and fabric reset cells"
+puts "floorplan: lane holds $rest_count other feedthrough and fabric reset cells, the edge stages $port_count port cells"
 
 # rows, keep-outs and taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

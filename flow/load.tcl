@@ -76,9 +76,12 @@ proc remember_placed {} {
 }
 
 # new cells into the fence of their neighbours
-# clock and repair buffers join no group, so one that only serves a fenced stage is added to that fence before legalizing
+# clock and repair buffers join no group, so one that only serves fenced cells is added to a fence before legalizing.
+# A cell between two feedthrough fences goes to the lane between them, and one at an ft port to the stage at that edge.
+set lane_groups {ft_west ft_mid ft_east ring_node lane}
+
 proc adopt_new_cells {} {
-    global placed_before
+    global placed_before lane_groups
     set block [ord::get_db_block]
     set adopted 0
     foreach inst [$block getInsts] {
@@ -91,17 +94,28 @@ proc adopt_new_cells {} {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue
                 set group [$neighbour getGroup]
-                dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] $group
+                dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] 1
             }
-            if {[llength [$net getBTerms]]} {
-                dict set groups port NULL
+            foreach bterm [$net getBTerms] {
+                switch -glob [$bterm getName] {
+                    ft_in* { dict set groups ft_west 1 }
+                    ft_out* { dict set groups ft_east 1 }
+                    ring_* { dict set groups ring_node 1 }
+                    default { dict set groups none 1 }
+                }
             }
         }
-        if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ni {none port}} {
-            [lindex [dict values $groups] 0] addInst $inst
-            incr adopted
+        set names [dict keys $groups]
+        if {![llength $names] || "none" in $names} continue
+        if {[llength $names] == 1} {
+            set target [lindex $names 0]
+        } elseif {[llength [lmap name $names {expr {$name in $lane_groups ? $name : [continue]}}]] == [llength $names]} {
+            set target lane
+        } else {
+            continue
         }
+        [$block findGroup $target] addInst $inst
+        incr adopted
     }
     return $adopted
 }
-

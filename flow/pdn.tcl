@@ -31,11 +31,24 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros, joined on M5 over their M4 supply pins
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_64x256 fakeregfile_32x46} \
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_64x256} \
     -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# register files, also with M6 and M7 straps of their own up to the M8 straps
+define_pdn_grid -name register_files -macro -cells {fakeregfile_32x46} \
+    -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.6
+foreach {layer shape} $register_file_straps {
+    lassign $shape width spacing pitch offset
+    add_pdn_stripe -grid register_files -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 

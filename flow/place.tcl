@@ -12,12 +12,41 @@ global_connect
 puts "place: $swapped flops replaced by scan flops"
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density \
+# at the default step coefficient the small feedthrough fences settle long before the core, and the placer stops
+# with GPL-0307 when their overflow then rises again. A smaller coefficient keeps them in step. The thread count is
+# pinned, so that the placement repeats.
+set_thread_count $place_threads
+global_placement -timing_driven -routability_driven -density $place_density -max_phi_coef $place_max_phi_coef \
     -pad_left $place_pad -pad_right $place_pad
+set_thread_count $threads
 
 # scan chains by location
 stitch_chains $core_chain_count $enable_net $build/scan_chains.txt
 global_connect
+
+# port buffers
+# every port that switches meets a buffer or an inverter. The clock inputs meet the trees' root buffers, and the
+# scan enable and mode stay constant in every mode.
+remember_placed
+set port_buffer_master BUFx2_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_fab clk_ring scan_en scan_mode}} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT") &&
+            ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {!$direct} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_master -location [list [microns $x] [microns $y]] \
+        -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+}
+puts "place: $port_buffers port buffers"
 
 # repair and legalize
 estimate_parasitics -placement
@@ -25,6 +54,7 @@ repair_design
 if {$place_repair_timing} {
     repair_timing -setup -repair_tns 50
 }
+puts "place: [adopt_new_cells] repair cells placed in their fence"
 detailed_placement
 optimize_mirroring
 global_connect

@@ -43,7 +43,7 @@ if {!$from_global} {
         repair_design
         repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
         unset_dont_use $hold_delay_cells
-        if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+        if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
             puts "route: hold repair stopped, $message"
         }
         set_dont_use $hold_delay_cells

@@ -41,6 +41,8 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # floorplan
+# the outline frozen with the rtl: 1.6:1, sized for 52% at the frozen synthesis
+set die_size {253.584 158.490}
 set core_utilization 0.52
 set die_aspect 1.6
 set core_margin 1.08
@@ -70,6 +72,8 @@ set bump_pitch 40.0
 
 # placement
 set place_density 0.62
+set place_max_phi_coef 1.01
+set place_threads 4
 set core_chain_count 12
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2}
 
@@ -78,13 +82,18 @@ set place_corners {SS}
 
 # power grid straps: layer {width spacing pitch offset}
 set straps {
-    M5 {0.12 0.072 10.8 2.7}
+    M5 {0.12 0.072 7.2 2.7}
     M6 {0.288 0.096 10.8 2.7}
     M7 {0.544 0.16 10.8 5.4}
-    M8 {2.0 1.0 10.0 2.0}
-    M9 {2.0 1.0 10.0 2.0}
+    M8 {2.0 1.0 6.0 2.0}
+    M9 {4.0 1.0 10.0 2.0}
 }
 set macro_strap_pitch 2.4
+# the work-buffer register files draw about 20 times the logic's power density, so they get straps of their own
+set register_file_straps {
+    M6 {0.288 0.096 3.6 1.0}
+    M7 {0.544 0.16 3.6 0.6}
+}
 set place_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFHQNx3_ASAP7_75t_*}
 set place_pad 1
 set place_repair_timing 1

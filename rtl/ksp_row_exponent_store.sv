@@ -26,7 +26,7 @@ module ksp_row_exponent_store (
     for (genvar lane = 0; lane < 4; lane++) begin : g_ring
       logic       ring_write;
       logic       ring_clk;
-      logic [7:0] entry [16];
+      logic [15:0][7:0] entry;
 
       assign ring_write = write & (write_parity == 1'(plane)) & (write_row[1:0] == 2'(lane));
 

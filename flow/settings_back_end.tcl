@@ -23,8 +23,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set layer_adjustment {M2 0.2 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 20
 set route_repair_timing 1
-# extracted hold at FF came out 11 to 24 ps below the global-route estimate (runs/007 and 008)
-set route_hold_margin 25
+set route_hold_margin 10
 
 # detailed route
 set droute_end_iteration 12

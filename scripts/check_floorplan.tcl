@@ -224,6 +224,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
         if {$kind eq "out"} {
             set out [[$inst findITerm Y] getNet]
+            # the port buffer stands between the gate and its pin
+            while {![llength [$out getBTerms]] && [llength [$out getITerms]] == 2} {
+                set load [lindex [lmap term [$out getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+                if {$load eq "" || ![string match BUF* [[[$load getInst] getMaster] getName]]} break
+                set out [[[$load getInst] findITerm Y] getNet]
+            }
             set ports [lmap term [$out getBTerms] {$term getName}]
             set ended [expr {[[$inst findITerm B] getNet] eq $enable && $ports eq [list "scan_out\[$chain\]"]}]
         }

@@ -12,6 +12,8 @@ global_connect
 puts "place: $swapped flops replaced by scan flops"
 
 # global placement
+# its timing-driven passes keep some repair buffers, which must count as new cells too
+remember_placed
 # at the default step coefficient the small feedthrough fences settle long before the core, and the placer stops
 # with GPL-0307 when their overflow then rises again. A smaller coefficient keeps them in step. The thread count is
 # pinned, so that the placement repeats.
@@ -27,7 +29,6 @@ global_connect
 # port buffers
 # every port that switches meets a buffer or an inverter. The clock inputs meet the trees' root buffers, and the
 # scan enable and mode stay constant in every mode.
-remember_placed
 set port_buffer_master BUFx2_ASAP7_75t_R
 set port_buffers 0
 foreach bterm [$block getBTerms] {

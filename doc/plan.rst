@@ -762,4 +762,6 @@ sign-off run (run 008).
 * The repair on the routed block swaps cells between the RVT and LVT twins of
   one footprint, which changes no wire: LVT on failing setup paths at the
   extracted parasitics, RVT on failing hold paths where setup has 100 ps of
-  room.
+  room. The swaps are applied to a second copy of the routed block read
+  for the purpose, because ``extract_parasitics`` drops the router's patch
+  shapes from the session's own database (run 011).

@@ -89,9 +89,27 @@ for {set round 0} {$round < $eco_swap_rounds} {incr round} {
 }
 puts "eco: $swapped cells to lvt, $slowed to rvt, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 
-# cells keep their footprint and pins, so the wires stand
-write_db $build/5_eco.odb
 sta::redirect_file_begin $reports/5_eco_after.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1
 sta::redirect_file_end
+
+# the swaps onto a fresh copy of the routed block
+# extract_parasitics drops the router's patch shapes from this session's database, so it is not the one written.
+# The twins share footprint and pins, so the wires stand.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/5_route.odb
+set routed_block [[$routed getChip] getBlock]
+set changed 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set twin [$routed_block findInst [$inst getName]]
+    require {$twin ne "NULL"} "no [$inst getName] in the routed block"
+    if {[[$twin getMaster] getName] ne $master} {
+        $twin swapMaster [$routed findMaster $master]
+        incr changed
+    }
+}
+require {$changed <= $swapped + $slowed} "$changed cells differ from the routed block, more than the [expr {$swapped + $slowed}] swapped"
+odb::write_db $routed $build/5_eco.odb
+puts "eco: $changed cells swapped in the routed block"

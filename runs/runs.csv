@@ -8,3 +8,5 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 007,2026-12-24,aaf88e7,detailed route (full pass to GDS),-103.8,-1703.5,-24.3 (extracted; 8202 hold cells at CTS),0 (global route; 55 after the second route),0 (9 iterations),95199,23141 (59%),runs/007_full_pass.rst
 008,2026-12-24,aaf88e7,signoff run (both modes and every corner),-97.1,see record,-24.3,n/a,0 (kit deck),95199,13866 cells + 9139 macros,runs/008_full_signoff.rst
 009,2026-12-24,c5c8d8e,two repair trials on the routed block (stopped),-103.8 (before),-1703.5 (before),-24.3 (before),n/a,n/a,95199,n/a,runs/009_eco_trial.rst
+010,2026-12-24,8486d45,closure trials (placement; clock tree and global route on the old grid; IR analysis; repair on the run 007 block),-51.1 (global route),-507.9,-1.5 (global route),0,n/a,see record,n/a,runs/010_closure_trials.rst
+011,2026-12-24,33ed61e,make signoff in one piece (clean clone; 3 h 7 min),+1.9 (sign-off),0.0,-2.7 (sign-off FF),0 (global route),6 (13 iterations); 41318 sign-off markers,95359,13865 cells + 9139 macros,runs/011_make_signoff.rst

@@ -10,21 +10,26 @@ SLVT mask, at 850 MHz on the core clock, with 14 SRAM macros.
 
 ![routed ksp_slice, filled](doc/images/ksp_slice_routed.png)
 
-The block is **not signed off**. The RTL is frozen (see below) and passes its
-bench, coverage and mutant checks. The flow reaches a routed database and a
-GDS, and the misses of the first full sign-off run are listed in
-signoff/pending (runs/).
+The block is **not signed off**. `make signoff` has run once in one piece
+from a clean clone (run 011, 3 hours 7 minutes). Setup, IR drop, the `rtl`
+check and the port buffers now pass. Its misses (hold by 2.7 ps, data and
+clock slew, 6 router markers with 3 shorts, the record figures and the
+fabric clock spread) are listed in signoff/pending, with
+their causes in runs/011.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 03b445b (its last change) with this outline (the KSP slice
-specification, section Outline):
+The RTL is frozen with this outline (the KSP slice specification, section
+Outline). It was frozen at commit 03b445b and changed once since, in commit
+8486d45, for the `rtl` check of the first sign-off run: the row exponent
+store's rings became packed arrays, with the same logic (specification,
+section RTL freeze).
 
 | Figure | Value |
 |---|---|
 | Die | 253.584 x 158.490 um, 40,190.528 um2 (1.6:1) |
 | Core | 251.424 x 156.330 um |
-| Starting utilization | 52.02% (11,307 um2 of cells and 9,139 um2 of macros) |
+| Starting utilization | 52.02% at the freeze (11,307 um2 of cells and 9,139 um2 of macros), 52.3% with the packed rings |
 
 Any later RTL change needs a reason from a report, a review or a failing test.
 
@@ -32,23 +37,24 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, WNS >= 0 | -97.1 ps at SS on the routed block (9 ft_out ports, and 56 internal endpoints down to -85.1 ps) | runs/008 |
-| Hold at FF | WNS >= 0 | -24.3 ps (162 scan hops in the ingress pair buffer) | runs/008 |
-| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | `make function`, aaf88e7 |
+| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +1.9 ps (sign-off, every mode and corner) | runs/011 |
+| Hold at FF | WNS >= 0 | -2.7 ps at 2 endpoints (scan_in[8] into the ring node) | runs/011 |
+| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | runs/011 |
 | Reference model budget | at most 104 | 99.11 cycles per pencil, worst 18 conflict cycles per y round | model/report.txt |
-| Placed instances | about 50,000 | 95,199 cells at sign-off (84,736 at synthesis) | runs/007 |
-| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% | runs/007 |
-| SLVT instances | 0 | 0 (synthesis, placement and final netlist and layout) | runs/007 |
-| RVT / LVT mix | recorded | 68.4% RVT / 31.6% LVT of 95,199 cells | runs/007 |
+| Placed instances | about 50,000 | 95,359 cells at sign-off (85,758 at synthesis) | runs/011 |
+| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% at the freeze, 52.3% now | runs/011 |
+| SLVT instances | 0 | 0 (synthesis, placement, final netlist and layout) | runs/011 |
+| RVT / LVT mix | recorded | 68.3% RVT / 31.7% LVT of 95,359 cells | runs/011 |
 | Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | `make function` |
-| Feedthrough stage skew | within 5% of the fabric period | 42.4 ps at SS, 43.7 ps at FF (limit 50 ps) | runs/007 |
-| Utilization | recorded | 52.02% at floorplan, 58.53% routed (cells and macros over the core) | runs/007 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | `make function`, 03b445b |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff `mutants`, aaf88e7 |
-| Static IR drop | 3% per rail | 8.54% VDD, 7.57% VSS at 103.5 mW (miss) | runs/008 |
-| DRC, LVS, antennas | clean | DRC clean (kit deck), LVS by traced metal clean, the kit has no antenna rules | runs/008 |
-| Scan flush through 16 chains | every chain shifts | all 16 chains shift on the final netlist | runs/007 |
-| Four-state reset | no control output X | no control output X on the final netlist | runs/007 |
+| Feedthrough stage skew | within 5% of the fabric period | 53.9 ps at SS, 50.8 ps at FF (limit 50 ps, miss) | runs/011 |
+| Utilization | recorded | 52.3% at floorplan, 58.53% routed (cells and macros over the core) | runs/011 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | runs/011 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | runs/011 |
+| Static IR drop | 3% per rail | 2.00% VDD, 1.88% VSS at 100.4 mW | runs/011 |
+| Clock slew at TT | 60 ps | 160.5 ps at 53 of 14,331 pins (miss) | runs/011 |
+| DRC, LVS, routing | clean | DRC clean; 6 router markers and 3 shorts at the west end of the lane (miss) | runs/012 |
+| Scan flush through 16 chains | every chain shifts | all 16 chains shift (1,100 shift cycles) | runs/011 |
+| Four-state reset | no control output X | no control output X after reset | runs/011 |
 
 ## Layout of the repository
 
@@ -89,29 +95,43 @@ signoff/ksp_slice.toml` in both modes at every corner, and then the project's
 own checks (`make final-checks`): the scan flush through all 16 chains, the
 four-state reset simulation, the utilization and the fabric clock's spread
 over the three feedthrough stages, and the RVT/LVT mix with zero SLVT cells.
-It runs for several hours. `make views` writes the hand-off views (GDS, LEF,
-netlist, SDC, and Liberty and SPEF at SS and FF, each corner in a session of
-its own) to build/ksp_slice/views. `make vectors` regenerates tests/cases
-from the model and `make model-report` the schedule report. Builds go to
-build/, which may be a link to a cache folder.
+It ran in 3 hours 7 minutes at 8 threads (run 011). Its own checks stop at
+the first that fails, so run 011 ran the rest of them by hand afterwards.
+`make views` writes the hand-off views (GDS, LEF, netlist, SDC, and Liberty
+and SPEF at SS and FF, each corner in a session of its own) to
+build/ksp_slice/views. `make vectors` regenerates tests/cases from the model
+and `make model-report` the schedule report. Builds go to build/, which may be
+a link to a cache folder.
 
 ## Open items
 
-Every miss of the last full sign-off run stands in signoff/pending with its
-figure, and runs/007 and runs/008 give the causes. In short:
+Every miss of run 011 stands in signoff/pending with its figure, and runs/011
+gives the causes. In short:
 
-- Setup misses 66 feedthrough output ports by up to 104 ps at SS. The
-  inverters that drive `ft_out_*` lie outside the east stage fence.
-- Hold misses scan hops between the entries of the ingress pair buffer, and a
-  few hops in the east stage, by up to 24 ps at FF.
-- The repair stage on the routed block (`make eco`, `flow/eco.tcl`) stops with
-  `RSZ-0074`, so it is switched off (`eco_repair` 0) and passes the routed
-  block on unchanged.
-- Static IR drop is 8.54% on VDD against 3%, spread over the core: the M5
-  straps are too sparse for the 18 nm followpins.
-- The `rtl` check cannot pair the registers of the row-exponent rings, which
-  synthesis maps through a memory and renames (112 of 14,412 registers). The
-  `equiv` check of the final against the synthesized netlist passes.
+- The repair stage on the routed block (`flow/eco.tcl`) wrote the block from
+  the session in which it had run `extract_parasitics`, which drops the
+  router's patch shapes. That gave the routing, DRC and LVS markers of run
+  011 (28,012 Min_Area markers on M2, 21,360 V1.M2.EN.2). The stage now
+  swaps the cells in a fresh copy of the routed block. Run 012 checked the
+  fix on run 011's block: DRC passes (on the 84 of 416 windows that the
+  command draws), no wire is missing from the GDS, and routing and LVS keep
+  only the 6 markers of the detailed route (3 of them shorts). The whole
+  `make signoff` has not been run again with it.
+- The detailed route stopped at its iteration limit with 6 markers at the
+  west end of the lane, where the 544 `ft_in` port buffers stand beside the
+  west stage's registers and the pins.
+- Hold misses by 2.7 ps at two scan inputs of the ring node at FF. The flow's
+  own extraction read +2.4 ps.
+- 197 pins break the data slew limit at SS (worst 0.414 ns). A west-stage
+  register drives 94 um of lane wire to the first buffer of its run.
+- 53 clock pins break the 60 ps clock slew limit at TT (worst 160.5 ps in the
+  mid-span stage), not yet traced.
+- The fabric clock spreads over 53.9 ps across the three feedthrough stages
+  at SS, against 50 ps.
+- The record figures (power, setup, wire length) moved with the closure
+  changes, and runs/signoff.csv has not been recorded again.
+- Repair by delay cells on the routed block stopped the incremental detailed
+  route with `DRT-1231`, so the stage repairs by Vt swaps only (runs/010).
 - Two operator lanes (`LANES` = 2) are accepted by the requirements but not
   implemented, and elaboration stops on any value but 4.
 - The cell count is about 70% above the plan's 50,000, mostly in the engine's
@@ -122,6 +142,3 @@ figure, and runs/007 and runs/008 give the causes. In short:
   inverted condition of the engine's `exponent_hold` on swap beats (control
   draw) changes the unload exponent only on beats 1 to 15, which no consumer
   reads.
-- `make signoff` has not yet been run in one piece from a clean checkout. Its
-  stages were run one at a time in run 007, and the sign-off command once on
-  the result (run 008).

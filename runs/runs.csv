@@ -10,3 +10,4 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 009,2026-12-24,c5c8d8e,two repair trials on the routed block (stopped),-103.8 (before),-1703.5 (before),-24.3 (before),n/a,n/a,95199,n/a,runs/009_eco_trial.rst
 010,2026-12-24,8486d45,closure trials (placement; clock tree and global route on the old grid; IR analysis; repair on the run 007 block),-51.1 (global route),-507.9,-1.5 (global route),0,n/a,see record,n/a,runs/010_closure_trials.rst
 011,2026-12-24,33ed61e,make signoff in one piece (clean clone; 3 h 7 min),+1.9 (sign-off),0.0,-2.7 (sign-off FF),0 (global route),6 (13 iterations); 41318 sign-off markers,95359,13865 cells + 9139 macros,runs/011_make_signoff.rst
+012,2026-12-24,f0f5923,fixed repair stage on the routed block of run 011; signoff --only routing drc lvs,+1.9 (flow extraction),0.0,+2.4 (flow extraction),n/a,6 router markers; DRC pass (sampled windows),95359,n/a,runs/012_eco_fix_check.rst

@@ -15,12 +15,6 @@ sdc = ["constraints/ksp_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/ksp_slice.shift.sdc"]
 
-# the outline frozen with the RTL (KSP slice specification, section RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-min = 40190.0
-max = 40191.0
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]

@@ -300,8 +300,9 @@ sta::redirect_file_end
 # repair
 # case analysis holds the scan enable and scan mode constant here, so repair_design would leave their
 # fanout of over 10,000 pins unbuffered. The constants are lifted while it runs.
+# The restitched scan hops are repaired with the placement's slew margin.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 

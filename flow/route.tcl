@@ -41,7 +41,7 @@ if {!$from_global} {
     # repair on global-route parasitics
     if {$route_repair_timing} {
         remember_placed
-        repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+        repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin
         repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
         unset_dont_use $hold_delay_cells
         if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {

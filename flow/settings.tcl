@@ -97,8 +97,10 @@ set register_file_straps {
 set place_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFHQNx3_ASAP7_75t_*}
 set place_pad 1
 set place_repair_timing 1
-# sign-off found 197 pins over the 320 ps slew limit where repair had left long wires just under it (run 011)
-set repair_slew_margin 20
+# sign-off found 197 pins over the 320 ps slew limit where repair had left long wires just under it (run 011).
+# In run 018 the extracted slew of the routed block stood up to 1.52 times the placement estimate on the lane's
+# densely coupled nets (median 1.13), so placement and the clock-tree stage repair to 65% of the limit (208 ps).
+set repair_slew_margin 35
 set repair_cap_margin 10
 
 # routing, for the later stages

@@ -31,6 +31,9 @@ set layer_adjustment {M2 0.2 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 20
 set route_repair_timing 1
 set route_hold_margin 10
+# the global-route estimate stood within 1.11 times the extracted slew for 90% of the pins in run 018 (up to 1.34
+# on lane nets that the earlier margin already covers); a wider margin here would buffer a placed block
+set route_slew_margin 20
 set port_hold_margin 10
 
 # detailed route

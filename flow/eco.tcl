@@ -5,8 +5,12 @@ source flow/settings_back_end.tcl
 # repair_timing stops here with RSZ-0074, because it estimates changed nets from global routes that a routed
 # database lacks. Cells are swapped by hand instead, between the rvt and lvt twins of one footprint: lvt on failing
 # setup paths, rvt on failing hold paths. No wire changes.
+# The constraints are read after the parasitics, so that each port budget's reference register is chosen on the
+# extracted block, as at sign-off. Read before them, on estimates, the choice differed in run 020, and a port's hold
+# read +4.2 ps here against -1.2 ps at sign-off.
 set ::clock_tree_built 1
-read_checkpoint $build/5_route.odb $back_end_corners $func_sdc
+read_db $build/5_route.odb
+read_libraries $back_end_corners
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -25,6 +29,8 @@ write_spef $build/5_eco_before.spef
 foreach corner $back_end_corners {
     read_spef -corner $corner $build/5_eco_before.spef
 }
+read_sdc $func_sdc
+source $kit/rc/setRC.tcl
 puts "eco: routed, setup [worst_slack -max] ps (tns [total_negative_slack -max]), hold [worst_slack -min] ps (tns [total_negative_slack -min])"
 sta::redirect_file_begin $reports/5_eco_before.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1

@@ -22,11 +22,13 @@ foreach line [split [read $stream] \n] {
 close $stream
 if {!$eco_delay_cells} {
     set names {}
+}
+if {!$eco_delay_cells || !$eco_resize} {
     set resize {}
 }
 if {![llength $names] && ![dict size $resize]} {
     write_db $build/5_eco.odb
-    puts "eco_hold: no hold endpoints or drivers to change, delay cells and resizing [expr {$eco_delay_cells ? "on" : "off"}], the block is passed on"
+    puts "eco_hold: no hold endpoints or drivers to change, delay cells [expr {$eco_delay_cells ? "on" : "off"}], resizing [expr {$eco_delay_cells && $eco_resize ? "on" : "off"}], the block is passed on"
     exit 0
 }
 

@@ -48,10 +48,11 @@ set eco_hold_setup_room 100
 set eco_slew_limit 320
 set eco_slew_margin 5
 set eco_slew_hold_room 15
-# delay cells and resized drivers on the routed block, routed clean on run 015's block with delay cells alone
+# delay cells and resized drivers on the routed block. Delay cells alone routed clean on run 015's block
 # (runs/017); with four drivers resized the router stood at 44 shorts in three attempts on run 018's block
-# (runs/018), so the stage is off and the routed block keeps its Vt swaps only
-set eco_delay_cells 0
+# (runs/018), so the delay cells are on and the resizing is off: slew is repaired before routing instead (runs/020)
+set eco_delay_cells 1
+set eco_resize 0
 set eco_delay_margin 5
 set eco_delay_setup_room 80
 set eco_delay_cell HB1xp67_ASAP7_75t_R

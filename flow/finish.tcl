@@ -2,7 +2,9 @@ source flow/load.tcl
 source flow/settings_back_end.tcl
 
 set ::clock_tree_built 1
-read_checkpoint $build/5_eco.odb $back_end_corners $func_sdc
+# the constraints are read after the extraction, as at sign-off
+read_db $build/5_eco.odb
+read_libraries $back_end_corners
 set block [ord::get_db_block]
 
 # filler
@@ -28,6 +30,7 @@ foreach corner $back_end_corners {
 foreach corner $back_end_corners {
     read_spef -corner $corner $build/6_final_$corner.spef
 }
+read_sdc $func_sdc
 
 # final timing
 sta::redirect_file_begin $reports/6_final_timing.txt

@@ -29,6 +29,21 @@ proc read_checkpoint {odb corners sdc} {
     source $kit/rc/setRC.tcl
 }
 
+# a checkpoint with a built clock tree: the placement's parasitics are estimated, with the clock wires on the tree's
+# layer, before the constraints are read, because each port budget's reference register is chosen by its clock
+# arrival as the constraints are read. Read on a block without parasitics, the choice for the NoC inputs arrived
+# 40 ps after sign-off's at FF, and a NoC input's hold that the flow read at +38.7 ps stood at -1.2 ps at sign-off
+# (run 020); on this estimate the choice arrived 2 ps before sign-off's.
+proc read_built_checkpoint {odb corners sdc} {
+    global kit cts_wire_layer
+    read_db $odb
+    read_libraries $corners
+    source $kit/rc/setRC.tcl
+    set_wire_rc -clock -layer $cts_wire_layer
+    estimate_parasitics -placement
+    read_sdc $sdc
+}
+
 proc require {condition message} {
     if {![uplevel 1 [list expr $condition]]} {
         puts stderr "error: $message"

@@ -8,7 +8,7 @@ if {[info exists ::env(DROUTE_END_ITERATION)]} {
 }
 
 set ::clock_tree_built 1
-read_checkpoint [expr {$from_global ? "$build/5_1_grt.odb" : "$build/4_cts.odb"}] $back_end_corners $func_sdc
+read_built_checkpoint [expr {$from_global ? "$build/5_1_grt.odb" : "$build/4_cts.odb"}] $back_end_corners $func_sdc
 puts "route: [add_port_hold_margin $port_hold_margin] ports with $port_hold_margin ps of extra hold margin"
 set block [ord::get_db_block]
 set_dont_use $place_dont_use

@@ -53,7 +53,10 @@ set eco_slew_hold_room 15
 # (runs/018), so the delay cells are on and the resizing is off: slew is repaired before routing instead (runs/020)
 set eco_delay_cells 1
 set eco_resize 0
-set eco_delay_margin 5
+# delay cells go only where hold is still missed after the swaps: the stage reads the extraction and the
+# reference registers as sign-off does, and each routing of the block's patch risks the router's violations
+# (runs/020: 16 left after three attempts for 7 cells on run 020's block)
+set eco_delay_margin 0
 set eco_delay_setup_room 80
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_route_attempts 6

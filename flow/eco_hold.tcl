@@ -8,21 +8,6 @@ read_checkpoint $build/5_eco_swapped.odb $back_end_corners $func_sdc
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-proc drc_count {file} {
-    set stream [open $file]
-    set count [regexp -all {violation type} [read $stream]]
-    close $stream
-    return $count
-}
-proc drc_nets {file} {
-    set stream [open $file]
-    set nets {}
-    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-        dict set nets $name 1
-    }
-    close $stream
-    return [dict keys $nets]
-}
 set stream [open $build/5_eco_hold_pins.txt]
 set names [lsearch -all -inline -not [split [read $stream] \n] {}]
 close $stream
@@ -41,12 +26,9 @@ if {!$eco_delay_cells} {
 if {!$eco_delay_cells || !$eco_resize} {
     set resize {}
 }
-# violations that the detailed route left are routed again here too: run 021's route ended with one spacing
-# violation between a net and an SRAM on M2 through its last five iterations
-set route_violations [drc_count $reports/5_route_drc.rpt]
-if {![llength $names] && ![dict size $resize] && $route_violations == 0} {
+if {![llength $names] && ![dict size $resize]} {
     write_db $build/5_eco.odb
-    puts "eco_hold: no hold endpoints or drivers to change, delay cells [expr {$eco_delay_cells ? "on" : "off"}], resizing [expr {$eco_delay_cells && $eco_resize ? "on" : "off"}], no router violations, the block is passed on"
+    puts "eco_hold: no hold endpoints or drivers to change, delay cells [expr {$eco_delay_cells ? "on" : "off"}], resizing [expr {$eco_delay_cells && $eco_resize ? "on" : "off"}], the block is passed on"
     exit 0
 }
 
@@ -137,23 +119,27 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco_hold: [llength $touched] cells new or moved, [reroute_nets $touched] nets rerouted"
-set taken 0
-foreach name [drc_nets $reports/5_route_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr taken
-    }
-}
-puts "eco_hold: $route_violations violations of the detailed route, $taken of their nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/5_eco_hold_congestion.rpt
 
 # the router can stop on a pin without an access point on a net that the change did not touch (DRT-1231);
 # that net's wires are taken up too and the route is run again. A route that ends with violations is run again
 # too, with the wires of every net that the violations name taken up: on run 018's block the resized drivers'
 # nets stood at 44 shorts from the router's fifth iteration on.
+proc drc_count {file} {
+    set stream [open $file]
+    set count [regexp -all {violation type} [read $stream]]
+    close $stream
+    return $count
+}
+proc drc_nets {file} {
+    set stream [open $file]
+    set nets {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+        dict set nets $name 1
+    }
+    close $stream
+    return [dict keys $nets]
+}
 set violations -1
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     set route [list detailed_route -output_drc $reports/5_eco_hold_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1]

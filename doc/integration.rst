@@ -8,7 +8,7 @@ A top places it as a macro, feeds its three clocks and resets, joins its NoC
 streams on the south edge, its register ring and scan on the north edge, and
 abuts the fabric bus that crosses it from west to east. This manual gives what
 the top needs for that. Port functions and formats are given in the KSP slice
-interface specification. Figures are those of the routed block of run 018,
+interface specification. Figures are those of the routed block of run 021,
 unless another run is named.
 
 Hand-off views
@@ -70,7 +70,7 @@ except a clearance of one track pitch around every signal pin. M9 is left
 free of obstructions.
 
 ========= ====================================== ===========================
-Layer     Abstract                               Run 018
+Layer     Abstract                               Run 021
 ========= ====================================== ===========================
 M1 to M3  obstructed                             100% of the block
 M4, M6    obstructed but at the west and east    99.95%
@@ -89,7 +89,7 @@ All signal pins are 0.4 um deep from the die edge. Pins on the west and east
 edges are 0.024 um wide on M4 and 0.032 um wide on M6. Pins on the north and
 south edges are 0.024 um wide on M5. ``scripts/read_views.tcl`` reads the
 span and the step of every edge, layer and bus from the LEF into
-``ksp_slice.read_views.txt``. The figures below are those of run 018.
+``ksp_slice.read_views.txt``. The figures below are those of run 021.
 
 ================= ====== ====== ===== ========================== ===========
 Bus               Edge   Layer  Pins  Span (um, pin centres)     Step (um)
@@ -119,7 +119,7 @@ ring_out_*        north  M5     34    x 163.452 to 184.668       0.624
 The feedthrough bits alternate between M4 and M6 in bit order, starting with
 M4 at the bottom of the span: 272 pins a layer on each edge, at a step of
 0.048 or 0.096 um on M4 (the track pitch is 0.048) and 0.064 um on M6 in run
-018. Bit k of ``ft_in`` faces bit k of ``ft_out`` on the same layer and
+021. Bit k of ``ft_in`` faces bit k of ``ft_out`` on the same layer and
 track, so a fabric bus passes from one slice to the next by abutment. The read-back
 checks all 544 pairs. The buses run from ``ft_*_data[0]`` at the bottom of
 the span to ``ft_*_ctrl[31]`` at the top. On the
@@ -137,7 +137,7 @@ The top must treat every pair of them as asynchronous, and cross between
 them only through the slice's own ports.
 
 ========== ========== ========== ============================================
-Clock      func       shift      Registers (run 018)
+Clock      func       shift      Registers (run 021)
 ========== ========== ========== ============================================
 clk_core   1.176 ns   10 ns      12,422 and the 14 macros
 clk_fab    1.000 ns   10 ns      1,634, the three feedthrough stages only
@@ -153,17 +153,17 @@ latest register of a group.
 ================== ========== ================ ================ ================ ================
 Group              Clock      SS mean (ps)     SS skew (ps)     FF mean (ps)     FF skew (ps)
 ================== ========== ================ ================ ================ ================
-all registers      clk_core   401.3            121.9            251.9            75.6
-NoC inputs         clk_core   394.3            35.6             244.2            30.3
-NoC outputs        clk_core   399.7            28.0             248.9            28.4
-scan inputs        clk_core   409.9            36.1             253.9            28.9
-scan outputs       clk_core   380.0            12.5             238.7            12.9
-all registers      clk_fab    207.0            18.9             126.7            16.0
-ft inputs (west)   clk_fab    206.6            14.8             125.9            12.6
-ft outputs (east)  clk_fab    213.8            11.1             132.4            7.5
-all registers      clk_ring   132.5            31.3             82.0             17.1
-ring inputs        clk_ring   136.4            31.3             83.5             17.1
-ring outputs       clk_ring   130.3            3.0              83.6             3.1
+all registers      clk_core   398.1            115.3            248.9            70.6
+NoC inputs         clk_core   392.8            32.7             243.3            27.6
+NoC outputs        clk_core   396.8            26.8             247.0            26.3
+scan inputs        clk_core   405.3            36.1             251.2            22.6
+scan outputs       clk_core   378.8            17.2             236.7            10.9
+all registers      clk_fab    208.3            27.2             127.1            21.4
+ft inputs (west)   clk_fab    214.6            11.8             131.0            10.6
+ft outputs (east)  clk_fab    213.8            10.7             132.3            7.1
+all registers      clk_ring   133.9            31.6             83.4             17.5
+ring inputs        clk_ring   137.9            31.6             84.9             17.5
+ring outputs       clk_ring   130.8            5.6              83.9             5.6
 ================== ========== ================ ================ ================ ================
 
 The report also gives the reset groups and the register that each
@@ -317,20 +317,20 @@ Read-back of the views
 Liberty views into a fresh OpenROAD session and links the block as the only
 instance of a generated top. It reads the power netlist with the shift
 constraints, and the netlist with both SPEF files and the functional
-constraints in OpenSTA, and the GDS in KLayout. Run 018 gave:
+constraints in OpenSTA, and the GDS in KLayout. Run 021 gave:
 
 ================================= ============================================================
-Item                              Run 018
+Item                              Run 021
 ================================= ============================================================
 LEF pins                          1,460 signal pins, VDD and VSS on M9 (25 shapes each), 544
                                   of 544 feedthrough bits facing
 Liberty, each corner              1,460 pins, clock pins clk_core, clk_fab and clk_ring, 729
                                   setup, 726 hold, 710 clock-to-output and 3 combinational arcs
-Netlists                          89,471 instances (89,457 cells and 14 macros), 1,460 ports,
+Netlists                          89,983 instances (89,969 cells and 14 macros), 1,460 ports,
                                   and VDD and VSS ports in the power netlist; 28 macro supply
                                   pins have no ``pg_pin`` in the macros' Liberty
 SPEF                              every driver annotated but 88 unloaded macro outputs
-func constraints in OpenSTA       setup +17.83 ps at SS, hold +1.29 ps at FF with both corners
+func constraints in OpenSTA       setup +3.81 ps at SS, hold +6.27 ps at FF with both corners
                                   loaded in one session
 GDS                               top cell ksp_slice, 253.584 x 158.490 um
 ================================= ============================================================
@@ -346,11 +346,11 @@ on any SLVT cell and on any difference between the netlist and the layout.
 ========= ======== ======== ============ ========
 Flavour   Cells    Share    Area (um2)   Share
 ========= ======== ======== ============ ========
-RVT       58,655   65.6%    5,899.9      44.5%
-LVT       30,802   34.4%    7,364.1      55.5%
+RVT       59,432   66.1%    6,034.3      45.2%
+LVT       30,537   33.9%    7,309.8      54.8%
 SLVT      0        0%       0            0%
 ========= ======== ======== ============ ========
 
-The GDS instantiates the same counts in 58 RVT and 68 LVT structures, and none
-of its 126 standard-cell structures is an SLVT cell (run 018). Taps and filler
+The GDS instantiates the same counts in 58 RVT and 67 LVT structures, and none
+of its 125 standard-cell structures is an SLVT cell (run 021). Taps and filler
 are not counted.

@@ -171,8 +171,8 @@ clock's port budgets refer to. The Liberty views carry the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, so a
 top that balances its own tree against the block should use them.
 
-The fabric clock's arrival over the three feedthrough stages spreads 20.6 ps
-at SS and 17.1 ps at FF (run 018, ``make final-checks``) against the limit of
+The fabric clock's arrival over the three feedthrough stages spreads 29.2 ps
+at SS and 23.1 ps at FF (run 021, ``make final-checks``) against the limit of
 50 ps, 5% of the fabric period.
 
 Port budgets
@@ -258,7 +258,7 @@ Chains    Clock      Registers                     Length
 ========= ========== ============================= ==========
 
 A flush through all 16 chains shifts in 1,100 cycles, which covers the
-longest chain; it passes on the final netlist of run 018.
+longest chain; it passes on the final netlist of run 021.
 
 Feedthrough
 ===========
@@ -292,8 +292,8 @@ VSS     (15.5, 60), (15.5, 140), (55.5, 20), (55.5, 100), (95.5, 60), (95.5, 140
         (135.5, 20), (135.5, 100), (175.5, 60), (175.5, 140), (215.5, 20), (215.5, 100)
 ======= ==================================================================================
 
-The block's static IR drop from these points is 2.03% of VDD on VDD and 1.88%
-on VSS at 100.3 mW (run 018), within its share of 3% per rail. The top must
+The block's static IR drop from these points is 1.94% of VDD on VDD and 1.88%
+on VSS at 100.3 mW (run 021), within its share of 3% per rail. The top must
 feed each point at the supply voltage, so any drop in the bumps and the top's
 grid up to these points comes from the chip's budget outside the block.
 
@@ -305,10 +305,15 @@ The 14 macros (eight ``fakeram_256x64`` corner-turn banks, the
 ``fakeregfile_32x46`` work-buffer files) have one typical view that is used at
 every corner, with a derate of 10% each way. Every timing figure of a path
 through them is therefore an estimate, and so is the block's sign-off slack
-(setup +17.8 ps at SS, hold +1.3 ps at FF in run 018). The port arcs of the
+(setup +2.9 ps at SS, hold +6.3 ps at FF in run 021). The port arcs of the
 Liberty views do not pass through a macro, because every NoC input and output
 has a register at the port (the KSP slice specification, section Timing
 budgets).
+
+Hold inside the block at FF stands at +6.3 ps (run 021). A top that times
+the block flat, with its own clock tree and the wires around the pins,
+should check the port paths of the block again there, since the block's
+margin is that small.
 
 Read-back of the views
 ======================

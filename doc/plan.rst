@@ -830,3 +830,20 @@ sign-off run (run 008).
   room. The swaps are applied to a second copy of the routed block read
   for the purpose, because ``extract_parasitics`` drops the router's patch
   shapes from the session's own database (run 011).
+* Placement and the clock-tree stage repair slew to 65% of the limit
+  (208 ps at SS), and global route to 80%. On run 018's block the extracted
+  slew stood up to 1.55 times the placement estimate at the 99th percentile,
+  most on the lane's coupled nets (run 020). Two west-stage nets of run 021
+  stood 1.8 times over it and stay open.
+* Each port budget is referred to the register nearest its clock's mean
+  arrival, and that register is chosen as the constraints are read. Every
+  stage after the tree therefore reads them on a block with parasitics: the
+  route stage on the placement's estimate with the clock wires on M5, the
+  routed-block repair and the final report after the extraction, as sign-off
+  does. Read on a block without parasitics, the choice for the NoC inputs
+  arrived 40 ps late at FF, and a NoC input that the flow read at +38.7 ps of
+  hold missed by 1.2 ps at sign-off (run 020).
+* After the Vt swaps for timing, the routed-block stage gives the RVT drivers
+  of nets within 5% of the slew limit their LVT twins, and places a delay
+  cell only in front of an endpoint whose hold is still missed; resizing on the routed block stays
+  off, since it left the router at 44 shorts (run 018).

@@ -10,16 +10,21 @@ SLVT mask, at 850 MHz on the core clock, with 14 SRAM macros.
 
 ![routed ksp_slice, filled](doc/images/ksp_slice_routed.png)
 
-The block is **not signed off**. Its last sign-off (run 018, commit
-1173270, built from the routed database of a clean-clone start) ended in
-`SIGNOFF OPEN` with 27 checks passed and `final-checks: PASS`. Setup is met
-by 17.8 ps and hold by 1.3 ps in both modes at every corner; routing, DRC,
-LVS, the clocks (port skew, clock slew, the fabric clock's spread of 20.6 ps)
-and the IR drop pass. One item is open: 5 pins over the data slew limit at
-SS (worst 0.350 ns against 0.32 ns), on the nets of two flops. It stands in
-signoff/pending with its cause in runs/018. No `make signoff` of that commit
-has been run from a clean clone in one piece, and `signoff run --release`
-was not run. The commits after 1173270 change documents and records only.
+The block is **not signed off**. Its last sign-off (run 021; the flow of
+commit 92ab747, which later commits leave unchanged, and the pending list of
+commit b219b4c) ended in `SIGNOFF OPEN`
+with 26 checks passed and `final-checks: PASS`. Setup is met by 2.9 ps and
+hold by 6.3 ps in both modes at every corner; DRC, LVS, the clocks (port
+skew, clock slew, the fabric clock's spread of 29.2 ps) and the IR drop pass.
+Two items are open, each in signoff/pending with its cause in runs/021:
+4 pins over the data slew limit at SS (worst 0.338 ns against 0.32 ns) on the
+nets of two west feedthrough flops, and one M2 spacing violation that the
+router left beside an SRAM. Run 021 did not go through in one piece: its
+clone was moved on twice between stages (runs/021), and no `make signoff` of
+the final commit has run from a clean clone in one piece. `signoff run
+--release` was not run, since it cannot pass while signoff/pending has rows.
+Run 020, the last run in one piece, cleared the slew (worst 0.318 ns) and
+missed hold by 1.2 ps at a NoC input, a cause that the flow has since fixed.
 
 ## RTL freeze
 
@@ -39,33 +44,35 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of runs/018 come from the sign-off command and the project's own
-checks on commit 1173270. Timing through the 14 macros rests on their
-typical-only views with a 10% derate, so slack and power are estimates there.
+Figures of runs/021 come from the sign-off command and the project's own
+checks on the block that the flow of commit 92ab747 built. Timing through the
+14 macros rests on their typical-only views with a 10% derate, so slack and
+power are estimates there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +17.8 ps (sign-off, every mode and corner; estimate through the macros) | runs/018, 1173270 |
-| Hold at FF | WNS >= 0 | +1.3 ps (sign-off, both modes) | runs/018, 1173270 |
-| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | runs/018, 1173270 |
+| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +2.9 ps (sign-off, every mode and corner; estimate through the macros) | runs/021, 92ab747 |
+| Hold at FF | WNS >= 0 | +6.3 ps (sign-off, both modes) | runs/021, 92ab747 |
+| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | runs/021, 92ab747 |
 | Reference model budget | at most 104 | 99.11 cycles per pencil, worst 18 conflict cycles per y round | model/report.txt |
-| Placed instances | about 50,000 | 89,457 cells at sign-off (85,758 at synthesis), breakdown in the plan's Size section | runs/018, 1173270 |
-| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% at the freeze, 52.28% at the floorplan | runs/018, 1173270 |
-| SLVT instances | 0 | 0 (synthesis, placement, final netlist and layout) | runs/018, 1173270 |
-| RVT / LVT mix | recorded | 65.6% RVT / 34.4% LVT of 89,457 cells (44.5% / 55.5% of cell area) | runs/018, 1173270 |
-| Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | runs/018, 1173270 |
-| Feedthrough stage skew | within 5% of the fabric period | 20.6 ps at SS, 17.1 ps at FF (limit 50 ps) | runs/018, 1173270 |
-| Utilization | recorded | 52.28% at floorplan, 57.00% routed (cells and macros over the core) | runs/018, 1173270 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | runs/018, 1173270 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors | runs/018, 1173270 |
-| Static IR drop | 3% per rail | 2.03% VDD, 1.88% VSS at 100.31 mW (estimate: macro power from Liberty) | runs/018, 1173270 |
-| Clock slew at TT | 60 ps | 51.8 ps worst | runs/018, 1173270 |
-| Data slew at SS | 320 ps | 5 pins over, worst 350 ps (miss) | runs/018, 1173270 |
-| Port clock skew | 5% of the period (58.8 ps for clk_core) | 20.1 ps for clk_core at SS, 0 of 317 port registers over | runs/018, 1173270 |
-| DRC, LVS, routing | clean | clean (0 router violations after 8 iterations) | runs/018, 1173270 |
-| Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | runs/018, 1173270 |
-| Four-state reset | no control output X | no control output X after reset | runs/018, 1173270 |
-| Hold cells | as few as the tree allows | 1,942 (7,873 in run 015, before the restitch) | runs/018, 1173270 |
+| Placed instances | about 50,000 | 89,969 cells at sign-off (85,758 at synthesis), breakdown in the plan's Size section | runs/021, 92ab747 |
+| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% at the freeze, 52.28% at the floorplan | runs/021, 92ab747 |
+| SLVT instances | 0 | 0 (synthesis, placement, final netlist and layout) | runs/021, 92ab747 |
+| RVT / LVT mix | recorded | 66.1% RVT / 33.9% LVT of 89,969 cells (45.2% / 54.8% of cell area) | runs/021, 92ab747 |
+| Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | runs/021, 92ab747 |
+| Feedthrough stage skew | within 5% of the fabric period | 29.2 ps at SS, 23.1 ps at FF (limit 50 ps) | runs/021, 92ab747 |
+| Utilization | recorded | 52.28% at floorplan, 57.20% routed (cells and macros over the core) | runs/021, 92ab747 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | runs/021, 92ab747 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors | runs/021, 92ab747 |
+| Static IR drop | 3% per rail | 1.94% VDD, 1.88% VSS at 100.30 mW (estimate: macro power from Liberty) | runs/021, 92ab747 |
+| Clock slew at TT | 60 ps | 50.2 ps worst | runs/021, 92ab747 |
+| Data slew at SS | 320 ps | 4 pins over, worst 338 ps (miss; 0 pins over, worst 318 ps, in runs/020) | runs/021, 92ab747 |
+| Port clock skew | 5% of the period (58.8 ps for clk_core) | 22.0 ps for clk_core at SS, 0 of 317 port registers over | runs/021, 92ab747 |
+| DRC, LVS | clean | clean | runs/021, 92ab747 |
+| Routing | clean | 1 M2 spacing violation beside an SRAM (miss; 0 in runs/020) | runs/021, 92ab747 |
+| Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | runs/021, 92ab747 |
+| Four-state reset | no control output X | no control output X after reset | runs/021, 92ab747 |
+| Hold cells | as few as the tree allows | 1,958 (7,873 in run 015, before the restitch) | runs/021, 92ab747 |
 
 ## Layout of the repository
 
@@ -102,13 +109,14 @@ lock,design,bench,coverage,mutants` (coverage joined CI at the RTL freeze),
 the flow through placement with its checks, and `signoff run --early` on the
 placed database, side by side (`make -k -j6`); a part that fails stops only
 what depends on it, and `make ci` still fails at the end. The last CI run
-took 1,454 s. `make signoff` builds the level from a clean build folder to
+took 1,491 s. `make signoff` builds the level from a clean build folder to
 GDS (`make ci-place cts route eco finish gds views`), runs `signoff run
 signoff/ksp_slice.toml` in both modes at every corner, and then the project's
 own checks (`make final-checks`): the scan flush through all 16 chains, the
 four-state reset simulation, the utilization and the fabric clock's spread
 over the three feedthrough stages, and the RVT/LVT mix with zero SLVT cells.
-It ran in 2 hours 21 minutes at 8 threads in run 015; `SIGNOFF_FLAGS=--record`
+It ran in 2 hours 21 minutes at 8 threads in run 015, and reached the
+sign-off verdict in about 2 hours 5 minutes in run 020; `SIGNOFF_FLAGS=--record`
 passes `--record` to the sign-off command, which CI cannot do. The own checks all run,
 and `make final-checks` fails at the end with the list of those that missed.
 `make views` writes the hand-off views (GDS, abstract LEF, netlists, the SDC
@@ -121,18 +129,28 @@ a link to a cache folder.
 
 ## Open items
 
-- **Data slew at SS** (signoff/pending): 5 pins over 320 ps, worst 350 ps,
-  on the scan-output nets of `u_fft_engine.stage_event[125]` and
-  `u_feedthrough.west_data[254]`, LVT `SDFHx1` flops that drive a repair
-  buffer and the next scan flop. The routed-block repair swaps RVT drivers to
-  LVT in place (12 in run 018) and would give these two `SDFHx2`, but the
-  router stood at 44 shorts on the resized nets in three attempts, so that
-  stage is off (runs/018). Run 015's 18 slew pins are gone.
-- **Release run**: run 018 was stopped twice in its eco stage and resumed
-  from its routed database, so the final commit has not been through one
-  `make signoff` from a clean clone, and `signoff run --release` was not run.
+- **Data slew at SS** (signoff/pending): 4 pins over 320 ps, worst 338 ps,
+  on the nets of `u_feedthrough.west_data[299]` and `[270]`, LVT `SDFHx1`
+  flops of the west stage that drive a lane repeater about 90 um away. The
+  repair before routing works to 65% of the limit since run 020, where it
+  cleared every pin; these two nets read 188 and 176 ps after the clock tree
+  and 1.8 times that after extraction. Three attempts have missed this
+  item: planned lane repeaters (run 015, 18 pins), Vt swaps and resizing on
+  the routed block (run 018, 5 pins; the resizing left 44 router shorts and
+  is off), and the wider repair margin (run 021, 4 pins). A repeater pitch
+  that the placement holds for the lane, or a stronger flop for the west
+  stage, is the next step (runs/021).
+- **Routing** (signoff/pending): one M2 spacing violation between `net7862`
+  and the edge of the SRAM `u_corner_turn.g_bank[4]`, which the detailed
+  route of run 021 left through its last five iterations and which routing
+  the net again did not move. Run 020's route, with the same placement and
+  clock tree, was clean (runs/021).
+- **Release run**: no `make signoff` of the final commit has run from a clean
+  clone in one piece (runs/021 records how that run was resumed), and
+  `signoff run --release` was not run.
 - The NoC output pins are driven from cells over 40 um inside the block (130
-  of 131 on run 015's placement, which run 018 repeats), and 26 of those
+  of 131 on run 015's placement; not counted on the placements of runs 020
+  and 021, whose repair differs), and 26 of those
   nets carry the egress's own loads (runs/019).
   A place-stage fix is on branch `port-buffers`, through placement only. The
   NoC output Liberty arcs read up to 90 ps shorter than flat timing (runs/013);
@@ -140,8 +158,8 @@ a link to a cache folder.
   time the NoC outputs flat.
 - The 28 SRAM supply pins have no `pg_pin` in the macros' Liberty, so the
   power netlist connects them by name only.
-- The clk_core latency spread, 360.9 to 482.8 ps at SS in the port clock
-  report of run 018, was not reduced; the port registers meet their skew
+- The clk_core latency spread, 360.3 to 475.7 ps at SS in the port clock
+  report of run 021, was not reduced; the port registers meet their skew
   limit.
 - The planned feedthrough floorplan of runs 014 and 016 (pins spread down
   both edges, port strips, registers in pin order) halves the use of the
@@ -161,12 +179,19 @@ a link to a cache folder.
 
 ## Release 1.0
 
-Release 1.0 is commit 1173270 as built in run 018 (runs/018): the RTL as
-frozen, the flow, the constraints of both modes, and the hand-off views that
-`make views` builds from the final database (GDS, netlists, SPEF and Liberty
-at SS and FF, the abstract LEF, the SDC of each mode, the port clock reports
-and the RVT/LVT mix, each read back by another tool), with
-doc/integration.rst as the integration manual. Its verdict is `SIGNOFF OPEN`
-with the data slew item open and `final-checks: PASS`; it is not signed off,
-`signoff run --release` was not run, and the items above stay open.
+Release 1.0 is the final commit's flow as built in run 021 (runs/021): the
+RTL as frozen, the flow, the constraints of both modes, and the hand-off views
+that `make views` builds from the final database (GDS, netlists, SPEF and
+Liberty at SS and FF, the abstract LEF, the SDC of each mode, the port clock
+reports and the RVT/LVT mix, each read back by another tool), with
+doc/integration.rst as the integration manual, which gives run 021's figures.
+Its verdict is `SIGNOFF OPEN` with the data slew and routing items open and
+`final-checks: PASS`; it is not signed off, `signoff run --release` was not
+run, and the items above stay open.
 
+Run 018 (commit 1173270) left one item open (5 slew pins, worst 350 ps)
+against run 021's two, but held hold by 1.3 ps only, and its flow chose the
+port budgets' reference registers on a block without parasitics (runs/020).
+Run 021's block holds hold by 6.3 ps at FF; its one routing violation lies
+against the edge of an SRAM whose layout the kit lacks, so the GDS deck here
+cannot judge it, and the top's check with the SRAM's layout should.

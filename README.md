@@ -20,7 +20,7 @@ Two items are open, each in signoff/pending with its cause in runs/021:
 4 pins over the data slew limit at SS (worst 0.338 ns against 0.32 ns) on the
 nets of two west feedthrough flops, and one M2 spacing violation that the
 router left beside an SRAM. Run 021 did not go through in one piece: its
-clone was moved on twice between stages (runs/021), and no `make signoff` of
+clone was moved on to later commits between stages (runs/021), and no `make signoff` of
 the final commit has run from a clean clone in one piece. `signoff run
 --release` was not run, since it cannot pass while signoff/pending has rows.
 Run 020, the last run in one piece, cleared the slew (worst 0.318 ns) and

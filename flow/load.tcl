@@ -180,3 +180,46 @@ proc physical_masters {} {
     }
     return $masters
 }
+
+# routing keep-outs on a strip round each macro, inside its placement halo, with no supply shape under them. They
+# are added at the route stage: as obstructions they change the routability-driven placement too, which on run
+# 021's netlist left a reset path of the fabric clock 246 ps worse after placement.
+proc add_macro_route_keepouts {} {
+    global macro_route_keepout macro_route_keepout_layers
+    set block [ord::get_db_block]
+    set keepout [dbu $macro_route_keepout]
+    set supply_shapes {}
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] in $macro_route_keepout_layers} {
+                    lappend supply_shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+    }
+    set keepouts 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        set strips [list \
+            [list [expr {$x0 - $keepout}] [expr {$y0 - $keepout}] $x0 [expr {$y1 + $keepout}]] \
+            [list $x1 [expr {$y0 - $keepout}] [expr {$x1 + $keepout}] [expr {$y1 + $keepout}]] \
+            [list $x0 [expr {$y0 - $keepout}] $x1 $y0] \
+            [list $x0 $y1 $x1 [expr {$y1 + $keepout}]]]
+        foreach strip $strips {
+            lassign $strip sx0 sy0 sx1 sy1
+            foreach shape $supply_shapes {
+                lassign $shape name ax0 ay0 ax1 ay1
+                require {$ax1 <= $sx0 || $ax0 >= $sx1 || $ay1 <= $sy0 || $ay0 >= $sy1} \
+                    "a supply shape on $name at ([microns $ax0], [microns $ay0]) meets the keep-out of [$inst getName]"
+            }
+            foreach name $macro_route_keepout_layers {
+                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $sx0 $sy0 $sx1 $sy1
+                incr keepouts
+            }
+        }
+    }
+    return $keepouts
+}

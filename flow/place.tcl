@@ -55,6 +55,31 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 if {$place_repair_timing} {
     repair_timing -setup -repair_tns 50
 }
+# lane drivers: x1 stage registers on long lane nets take the x2 flop of their flavour
+set lane_drivers 0
+foreach inst [$block getInsts] {
+    if {![string match $lane_driver_pattern [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^SDFHx1_(ASAP7_75t_[RL])$} $master -> flavour]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach pin [[$iterm getNet] getITerms] {
+            lassign [$pin getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {$span > $lane_driver_length} {
+            $inst swapMaster [[ord::get_db] findMaster SDFHx2_$flavour]
+            incr lane_drivers
+            break
+        }
+    }
+}
+puts "place: $lane_drivers lane registers over [format %.0f $lane_driver_length] um of net to SDFHx2"
 puts "place: [adopt_new_cells] repair cells placed in their fence"
 detailed_placement
 optimize_mirroring

@@ -32,6 +32,7 @@ if {!$from_global} {
 
     # global route
     # the residual overflow is left to the detailed router, and the congestion report is read before it is trusted
+    puts "route: [add_macro_route_keepouts] routing keep-outs of $macro_route_keepout um on $macro_route_keepout_layers round the macros"
     pin_access
     global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/5_congestion.rpt \
         -allow_congestion -verbose

@@ -52,6 +52,12 @@ set lane_height 24.0
 set lane_gap 6.0
 set crossbar_height 5.0
 set macro_halo 1.0
+# a routing keep-out on M2 and M3 in a strip round each macro, inside the placement halo: in run 021 the router left
+# the M2 jog of a wire on the M3 track next to a bank's edge 15 nm from the bank's obstruction, where 18 nm are needed,
+# through its last five iterations and again when the net was routed anew. The strip keeps those layers' wires and
+# jogs off the first tracks beside a macro; the macros' pins are on M4.
+set macro_route_keepout 0.1
+set macro_route_keepout_layers {M2 M3}
 set bank_channel 12.0
 set work_buffer_channel 24.0
 set fence_density 0.45
@@ -102,6 +108,13 @@ set place_repair_timing 1
 # densely coupled nets (median 1.13), so placement and the clock-tree stage repair to 65% of the limit (208 ps).
 set repair_slew_margin 35
 set repair_cap_margin 10
+# lane drivers: a feedthrough stage register whose output net spans more than this length, in um, is at least an x2
+# scan flop. In run 021 two x1 flops of the west stage drove 74 um to a lane repeater, read 188 and 176 ps of slew
+# after the clock tree, under the repair's target, and 338 and 325 ps at sign-off against 320, because their routes
+# turned about 30 um round the crowded west edge; on the same extraction an x2 flop read 205 ps and an x3 146 ps.
+# Of the west stage's 544 registers, 153 x1 flops drove more than 40 um there.
+set lane_driver_length 40
+set lane_driver_pattern {u_feedthrough.*_data*}
 
 # routing, for the later stages
 set signal_layers {M2 M7}

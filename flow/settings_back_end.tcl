@@ -37,7 +37,9 @@ set route_slew_margin 20
 set port_hold_margin 10
 
 # detailed route
-set droute_end_iteration 12
+# in run 021 the router reached one violation at its 7th iteration and its later iterations took 2 to 11 s each, so
+# a few more of them cost little against a violation left to the routed block
+set droute_end_iteration 20
 
 # repair on the routed block, in ps
 set eco_repair 1

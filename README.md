@@ -129,6 +129,11 @@ a link to a cache folder.
 
 ## Open items
 
+signoff/pending is empty for run 022, whose flow carries a fix for each of
+the two items below (x2 flops on the lane's long nets, routing keep-outs
+round the macros); until that run is recorded, the figures here are run
+021's.
+
 - **Data slew at SS** (signoff/pending): 4 pins over 320 ps, worst 338 ps,
   on the nets of `u_feedthrough.west_data[299]` and `[270]`, LVT `SDFHx1`
   flops of the west stage that drive a lane repeater about 90 um away. The

@@ -9,6 +9,27 @@ import klayout.db as db
 import klayout.lay as lay
 
 
+# cell colours by the unit prefix of the instance name, and by the names that the back end's tools give
+KINDS = [
+    ("fft_engine", r"^u_fft_engine\.", "#1f77b4"),
+    ("corner_turn", r"^u_corner_turn\.", "#2ca02c"),
+    ("ingress", r"^u_ingress\.", "#ff7f0e"),
+    ("egress", r"^u_egress\.", "#d62728"),
+    ("sequencer", r"^u_sequencer\.", "#9467bd"),
+    ("ring_node", r"^u_ring_node\.", "#8c564b"),
+    ("feedthrough", r"^u_feedthrough\.", "#e377c2"),
+    ("clock", r"^(clkbuf_|delaybuf_)", "#000000"),
+    ("back_end", r"", "#17becf"),
+]
+
+
+def kind_of(name):
+    for kind, pattern, _ in KINDS[:-1]:
+        if re.match(pattern, name):
+            return kind
+    return KINDS[-1][0]
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: image.py DESIGN.def OUTPUT.png")
@@ -26,6 +47,7 @@ def main():
         kit / "lef/fakeregfile_32x46.lef",
     ]]
     config.produce_cell_outlines = True
+    config.instance_property_name = 1
     config.produce_regions = True
     config.read_lef_with_def = False
 
@@ -38,18 +60,20 @@ def main():
     source.read(str(design), options)
     top = source.top_cell()
 
-    # a picture of boxes: cells, macros, fences and M9 straps
+    # a picture of boxes: the cells of each unit and those that the back end adds, macros, fences and M9 straps.
+    # Taps, filler and decap cells are left out, so that the cells' density shows.
     picture = db.Layout()
     picture.dbu = source.dbu
     canvas = picture.create_cell("ksp_slice")
-    layers = {name: picture.layer(index, 0, name) for index, name in enumerate(["die", "cells", "macros", "fences", "straps"], 1)}
+    names = ["die"] + [name for name, _, _ in KINDS] + ["macros", "fences", "straps"]
+    layers = {name: picture.layer(index, 0, name) for index, name in enumerate(names, 1)}
     canvas.shapes(layers["die"]).insert(top.bbox())
     for instance in top.each_inst():
         child = source.cell(instance.cell_index)
         if child.name.startswith("fake"):
             kind = "macros"
-        elif "_ASAP7_75t_" in child.name and not child.name.startswith("TAPCELL"):
-            kind = "cells"
+        elif "_ASAP7_75t_" in child.name and not child.name.startswith(("TAPCELL", "FILLER", "DECAP")):
+            kind = kind_of(str(instance.property(1) or ""))
         else:
             continue
         width, height = sizes[child.name]
@@ -68,8 +92,8 @@ def main():
     view.set_config("text-visible", "false")
     index = view.show_layout(picture, False)
     view.clear_layers()
-    styles = {"die": ("#000000", 1), "cells": ("#4a7ab5", 0), "macros": ("#c0392b", 0),
-              "fences": ("#27ae60", 1), "straps": ("#f1c40f", 1)}
+    styles = {"die": ("#000000", 1), **{name: (colour, 0) for name, _, colour in KINDS}, "macros": ("#7f7f7f", 0),
+              "fences": ("#000000", 1), "straps": ("#f1c40f", 1)}
     for name, (colour, pattern) in styles.items():
         node = lay.LayerProperties()
         node.source = f"{name} {picture.get_info(layers[name]).layer}/0@{index + 1}"

@@ -13,7 +13,7 @@ LANE = re.compile(r"^u_fft_engine\.g_lane\[(\d+)\]\.u_lane\.")
 # cells that the back end adds, by the names that the flow's tools give them
 ADDED = (
     ("clock tree buffers", re.compile(r"^(clkbuf_|delaybuf_)")),
-    ("hold delay cells", re.compile(r"^hold\d+$")),
+    ("hold delay cells", re.compile(r"^(hold|eco_hold_)\d+$")),
     ("port buffers", re.compile(r"^port_buffer_\d+$")),
     ("repair buffers", re.compile(r"^(place|wire|load_slew)\d+$")),
     ("scan output gates", re.compile(r"^u_scan_out_\d+$")),

@@ -115,8 +115,8 @@ It runs the model tests, the unit tests, `signoff run --only
 lock,design,bench,coverage,mutants` (coverage joined CI at the RTL freeze),
 the flow through placement with its checks, and `signoff run --early` on the
 placed database, side by side (`make -k -j6`); a part that fails stops only
-what depends on it, and `make ci` still fails at the end. The last CI run
-took 1,491 s. `make signoff` builds the level from a clean build folder to
+what depends on it, and `make ci` still fails at the end. A clean-clone run
+of `.ci/run` took 1,549 s on commit f18da61. `make signoff` builds the level from a clean build folder to
 GDS (`make ci-place cts route eco finish gds views`), runs `signoff run
 signoff/ksp_slice.toml` in both modes at every corner, and then the project's
 own checks (`make final-checks`): the scan flush through all 16 chains, the

@@ -80,10 +80,15 @@ wire                            833,671 um          834,094 um          833,206 
 
 The worst data slew at SS is now 0.301 ns at ``u_ingress.c6355_/C``, on a
 net driven by a placement repair buffer; the west-stage pins of run 021 are
-off the list. Hold is met by 0.751 ps, from the three NoC entry registers
-that the delay cells serve: the routed-block stage places them with no
-margin (``eco_delay_margin`` 0), and its figure equals sign-off's. Setup is
-met by 2.348 ps at SS in ``func``. Both margins are thin; the sign-off
+off the list. Hold is met by 0.751 ps at FF, from
+``u_ingress.port_data[61]`` into ``u_ingress.g_entry[12].entry[61]`` (+6.3 ps
+in run 021), and the flow's figure equals sign-off's. The routed-block stage
+placed its three delay cells in front of ``g_entry[12].entry[4]``,
+``g_entry[12].entry[79]`` and ``g_entry[21].entry[119]``, the endpoints still
+below 0 after the swaps, with no margin (``eco_delay_margin`` 0); this
+path was not among them. Setup is met by 2.348 ps at SS in
+``func``, from ``u_fft_engine.u_forward_butterfly.out_sample[48]`` into a
+carry register of ``g_twiddle_multiplier[1]``. Both margins are thin; the sign-off
 timing through the macros rests on their typical-only views.
 
 The own checks: utilization 57.20%, the fabric clock's spread over the three

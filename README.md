@@ -137,9 +137,11 @@ a link to a cache folder.
 
 ## Open items
 
-- **Thin timing margins.** Run 022 met hold by 0.75 ps at FF, at three NoC
-  entry registers whose delay cells the routed-block stage places with no
-  margin, and setup by 2.35 ps at SS, from `noc_in_data` into the ingress.
+- **Thin timing margins.** Run 022 met hold by 0.75 ps at FF, from
+  `u_ingress.port_data[61]` into `u_ingress.g_entry[12].entry[61]` (the
+  routed-block stage places delay cells only where hold is below 0, with no
+  margin), and setup by 2.35 ps at SS, from the forward butterfly's
+  `out_sample[48]` into a carry register of twiddle multiplier 1.
   Both figures rest on the macros' typical-only views, and a top's own clock
   tree and pin wiring can move hold by more than 0.75 ps. The integration
   manual asks the top to time the block's port paths again.

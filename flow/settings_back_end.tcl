@@ -57,8 +57,12 @@ set eco_delay_cells 1
 set eco_resize 0
 # delay cells go only where hold is still missed after the swaps: the stage reads the extraction and the
 # reference registers as sign-off does, and each routing of the block's patch risks the router's violations
-# (runs/020: 16 left after three attempts for 7 cells on run 020's block)
-set eco_delay_margin 0
+# (runs/020: 16 left after three attempts for 7 cells on run 020's block).
+# The margin covers the block's hold as the top will time it: flat timing of a top that holds a block read hold
+# inside the block 4 to 6 ps worse than the block alone (the sign-off command's closing notes, section asap7 at
+# 20,000 cells and more), and run 022 signed off at +0.75 ps with 26 endpoints under 6 ps, all in the ingress pair
+# buffer (port_data into the entries). 2 ps more cover the change that routing the delay cells brings.
+set eco_delay_margin 8
 set eco_delay_setup_room 80
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_route_attempts 6

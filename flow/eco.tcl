@@ -37,13 +37,13 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1
 sta::redirect_file_end
 
-# setup: lvt twins on the failing paths
+# setup: lvt twins on the paths under the margin
 # the cells of a round are listed before any is replaced, since a change frees the timer's paths
 set swapped 0
 for {set round 0} {$round < $eco_swap_rounds} {incr round} {
     set cells {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_path_count -endpoint_path_count 1 \
-                          -slack_max $setup_margin] {
+                          -slack_max $eco_setup_margin] {
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] eq "output"} {
@@ -171,17 +171,53 @@ incr swapped $faster
 puts "eco: $faster drivers to lvt for slew, [dict size $resize] drivers left for the next drive strength, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 
 # hold endpoints left for delay cells
-# a pin is listed only where its setup slack leaves room for the cell at SS
+# A delay cell goes in front of the endpoint, or in front of the endpoint's driver where that driver is a buffer or
+# inverter whose input net feeds it alone: one cell then delays all of the driver's sinks and the driver's net keeps
+# its wires. With a cell at each endpoint on run 022's block, 40 endpoints on 20 nets of 32 ingress entry registers,
+# rerouting those nets moved the arrival at their other sinks, and two of those then missed hold by up to 0.72 ps.
+# A pin is listed only where its setup slack, at the driver's output for a driver's input, leaves room for the cell
+# at SS.
+proc delay_cell_pin {name} {
+    set pin [sta::find_pin $name]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return $name
+    }
+    set driver [lindex $drivers 0]
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        return $name
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+        return $name
+    }
+    set input [lindex $inputs 0]
+    set input_net [get_nets -quiet -of_objects $input]
+    if {$input_net eq "" || [llength [get_pins -quiet -of_objects $input_net -filter "direction == input"]] != 1 ||
+        [llength [get_ports -quiet -of_objects $input_net]] != 0} {
+        return $name
+    }
+    return [get_full_name $input]
+}
 sta::redirect_file_begin $reports/5_eco_hold_left.txt
 report_checks -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_delay_margin -format end -digits 2
 sta::redirect_file_end
 set hold_pins {}
+set endpoints 0
 set report [open $reports/5_eco_hold_left.txt]
 foreach line [split [read $report] \n] {
     if {[regexp {^(\S+/(D|SI))\s} $line -> name]} {
-        set pin [sta::find_pin $name]
-        if {$pin ne "NULL" && [get_property $pin slack_max] > $eco_delay_setup_room} {
-            lappend hold_pins $name
+        incr endpoints
+        set target [delay_cell_pin $name]
+        if {$target ne $name} {
+            set driver [get_pins -of_objects [get_cells -of_objects [sta::find_pin $target]] -filter "direction == output"]
+            set room [get_property $driver slack_max]
+        } else {
+            set room [get_property [sta::find_pin $name] slack_max]
+        }
+        if {$room > $eco_delay_setup_room && $target ni $hold_pins} {
+            lappend hold_pins $target
         }
     }
 }
@@ -189,7 +225,7 @@ close $report
 set stream [open $build/5_eco_hold_pins.txt w]
 puts $stream [join $hold_pins \n]
 close $stream
-puts "eco: [llength $hold_pins] hold endpoints under $eco_delay_margin ps left for delay cells"
+puts "eco: $endpoints hold endpoints under $eco_delay_margin ps, [llength $hold_pins] pins for delay cells"
 
 sta::redirect_file_begin $reports/5_eco_after.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1

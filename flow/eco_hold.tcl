@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 remember_placed
 global_route -start_incremental
 
-# one delay cell in front of each endpoint, beside it
+# one delay cell in front of each listed pin (an endpoint, or a buffer's input), beside it
 set master [[ord::get_db] findMaster $eco_delay_cell]
 require {$master ne "NULL"} "no $eco_delay_cell in the libraries"
 set index 0

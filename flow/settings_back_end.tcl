@@ -46,6 +46,10 @@ set eco_repair 1
 set eco_swap_rounds 8
 set eco_path_count 300
 set eco_hold_setup_room 100
+# paths under this setup slack at SS take lvt twins on the routed block. Run 022 signed off at +2.3 ps, from the
+# forward butterfly into twiddle multiplier 1; on its routed block a margin of 10 ps swapped 6 cells and read
+# +13.2 ps, and 25 ps swapped 23 cells and read +31.6 ps, with hold and the delay-cell pins unchanged
+set eco_setup_margin 25
 # slew limit of the libraries at SS, in ps, and the margin that the swaps keep below it, in percent
 set eco_slew_limit 320
 set eco_slew_margin 5

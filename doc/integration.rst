@@ -8,7 +8,7 @@ A top places it as a macro, feeds its three clocks and resets, joins its NoC
 streams on the south edge, its register ring and scan on the north edge, and
 abuts the fabric bus that crosses it from west to east. This manual gives what
 the top needs for that. Port functions and formats are given in the KSP slice
-interface specification. Figures are those of the routed block of run 022,
+interface specification. Figures are those of the routed block of run 023,
 unless another run is named.
 
 Hand-off views
@@ -49,9 +49,9 @@ A spot check of the SS view against flat timing of the block (run 011)
 found the clock-to-output arc of ``ft_out_data[0]`` within 1 ps (291 ps at
 4 fF), but that of ``noc_out_data[0]`` about 90 ps short of it (585 against
 675 ps). The net from that port's buffer to its pin has 86 ps of wire delay
-and a slew of 318 ps at the pin. In the released block 130 of the 131 NoC
-output pins are driven from a cell more than 40 um inside the block, and 26
-of those nets also carry the egress's own loads (runs/019); a place-stage
+and a slew of 318 ps at the pin. In the released block (run 023) 130 of the
+131 NoC output pins are driven from a cell more than 40 um inside the block,
+and 26 of those nets also carry the egress's own loads; a place-stage
 change that puts a buffer at each pin that drives the pin alone was tried to
 placement only and is not in the release. Until the gap is explained, the
 NoC outputs should be timed flat at the top.
@@ -70,7 +70,7 @@ except a clearance of one track pitch around every signal pin. M9 is left
 free of obstructions.
 
 ========= ====================================== ===========================
-Layer     Abstract                               Run 022
+Layer     Abstract                               Run 023
 ========= ====================================== ===========================
 M1 to M3  obstructed                             100% of the block
 M4, M6    obstructed but at the west and east    99.95%
@@ -89,7 +89,7 @@ All signal pins are 0.4 um deep from the die edge. Pins on the west and east
 edges are 0.024 um wide on M4 and 0.032 um wide on M6. Pins on the north and
 south edges are 0.024 um wide on M5. ``scripts/read_views.tcl`` reads the
 span and the step of every edge, layer and bus from the LEF into
-``ksp_slice.read_views.txt``. The figures below are those of run 022.
+``ksp_slice.read_views.txt``. The figures below are those of run 023.
 
 ================= ====== ====== ===== ========================== ===========
 Bus               Edge   Layer  Pins  Span (um, pin centres)     Step (um)
@@ -119,7 +119,7 @@ ring_out_*        north  M5     34    x 163.452 to 184.668       0.624
 The feedthrough bits alternate between M4 and M6 in bit order, starting with
 M4 at the bottom of the span: 272 pins a layer on each edge, at a step of
 0.048 or 0.096 um on M4 (the track pitch is 0.048) and 0.064 um on M6 in run
-022. Bit k of ``ft_in`` faces bit k of ``ft_out`` on the same layer and
+023. Bit k of ``ft_in`` faces bit k of ``ft_out`` on the same layer and
 track, so a fabric bus passes from one slice to the next by abutment. The read-back
 checks all 544 pairs. The buses run from ``ft_*_data[0]`` at the bottom of
 the span to ``ft_*_ctrl[31]`` at the top. On the
@@ -137,7 +137,7 @@ The top must treat every pair of them as asynchronous, and cross between
 them only through the slice's own ports.
 
 ========== ========== ========== ============================================
-Clock      func       shift      Registers (run 022)
+Clock      func       shift      Registers (run 023)
 ========== ========== ========== ============================================
 clk_core   1.176 ns   10 ns      12,422 and the 14 macros
 clk_fab    1.000 ns   10 ns      1,634, the three feedthrough stages only
@@ -153,11 +153,11 @@ latest register of a group.
 ================== ========== ================ ================ ================ ================
 Group              Clock      SS mean (ps)     SS skew (ps)     FF mean (ps)     FF skew (ps)
 ================== ========== ================ ================ ================ ================
-all registers      clk_core   406.5            118.5            256.0            75.6
+all registers      clk_core   406.5            118.5            256.0            75.7
 NoC inputs         clk_core   395.6            32.7             245.1            26.8
 NoC outputs        clk_core   398.2            25.0             247.6            24.9
 scan inputs        clk_core   416.1            37.8             260.3            31.2
-scan outputs       clk_core   387.1            18.8             243.9            15.7
+scan outputs       clk_core   387.0            18.8             243.9            15.7
 all registers      clk_fab    209.2            18.7             128.9            13.8
 ft inputs (west)   clk_fab    212.0            11.2             131.1            8.6
 ft outputs (east)  clk_fab    212.6            10.8             131.2            7.1
@@ -172,7 +172,7 @@ clock's port budgets refer to. The Liberty views carry the insertion delay as
 top that balances its own tree against the block should use them.
 
 The fabric clock's arrival over the three feedthrough stages spreads 20.4 ps
-at SS and 15.0 ps at FF (run 022, ``make final-checks``) against the limit of
+at SS and 15.0 ps at FF (run 023, ``make final-checks``) against the limit of
 50 ps, 5% of the fabric period.
 
 Port budgets
@@ -258,7 +258,7 @@ Chains    Clock      Registers                     Length
 ========= ========== ============================= ==========
 
 A flush through all 16 chains shifts in 1,100 cycles, which covers the
-longest chain; it passes on the final netlist of run 022.
+longest chain; it passes on the final netlist of run 023.
 
 Feedthrough
 ===========
@@ -293,7 +293,7 @@ VSS     (15.5, 60), (15.5, 140), (55.5, 20), (55.5, 100), (95.5, 60), (95.5, 140
 ======= ==================================================================================
 
 The block's static IR drop from these points is 1.94% of VDD on VDD and 1.88%
-on VSS at 100.3 mW (run 022), within its share of 3% per rail. The top must
+on VSS at 100.3 mW (run 023), within its share of 3% per rail. The top must
 feed each point at the supply voltage, so any drop in the bumps and the top's
 grid up to these points comes from the chip's budget outside the block.
 
@@ -305,15 +305,16 @@ The 14 macros (eight ``fakeram_256x64`` corner-turn banks, the
 ``fakeregfile_32x46`` work-buffer files) have one typical view that is used at
 every corner, with a derate of 10% each way. Every timing figure of a path
 through them is therefore an estimate, and so is the block's sign-off slack
-(setup +2.3 ps at SS, hold +0.8 ps at FF in run 022). The port arcs of the
+(setup +31.6 ps at SS, hold +8.5 ps at FF in run 023). The port arcs of the
 Liberty views do not pass through a macro, because every NoC input and output
 has a register at the port (the KSP slice specification, section Timing
 budgets).
 
-Hold inside the block at FF stands at +0.8 ps (run 022). A top that times
-the block flat, with its own clock tree and the wires around the pins,
-should check the port paths of the block again there, since the block's
-margin is that small.
+Hold inside the block at FF stands at +8.5 ps (run 023): the routed block's
+repair places delay cells wherever hold is under 8 ps, since flat timing at a
+top has read hold inside a block 4 to 6 ps worse than the block alone. A top
+that times the block flat, with its own clock tree and the wires around the
+pins, should still check the port paths of the block there.
 
 Read-back of the views
 ======================
@@ -322,23 +323,33 @@ Read-back of the views
 Liberty views into a fresh OpenROAD session and links the block as the only
 instance of a generated top. It reads the power netlist with the shift
 constraints, and the netlist with both SPEF files and the functional
-constraints in OpenSTA, and the GDS in KLayout. Run 022 gave:
+constraints in OpenSTA, and the GDS in KLayout. Run 023 gave:
 
 ================================= ============================================================
-Item                              Run 022
+Item                              Run 023
 ================================= ============================================================
 LEF pins                          1,460 signal pins, VDD and VSS on M9 (25 shapes each), 544
                                   of 544 feedthrough bits facing
 Liberty, each corner              1,460 pins, clock pins clk_core, clk_fab and clk_ring, 729
                                   setup, 726 hold, 710 clock-to-output and 3 combinational arcs
-Netlists                          89,963 instances (89,949 cells and 14 macros), 1,460 ports,
+Netlists                          89,980 instances (89,966 cells and 14 macros), 1,460 ports,
                                   and VDD and VSS ports in the power netlist; 28 macro supply
                                   pins have no ``pg_pin`` in the macros' Liberty
 SPEF                              every driver annotated but 88 unloaded macro outputs
-func constraints in OpenSTA       setup +2.35 ps at SS, hold +0.75 ps at FF with both corners
+func constraints in OpenSTA       setup +31.58 ps at SS, hold +8.48 ps at FF with both corners
                                   loaded in one session
 GDS                               top cell ksp_slice, 253.584 x 158.490 um
+Generated top, ideal clocks and   worst setup slack at SS 667.86, 780.53 and 9,268.95 ps, worst
+zero port delays (not judged)     hold slack at FF -38.84, -12.15 and 18.97 ps for clk_core,
+                                  clk_fab and clk_ring
 ================================= ============================================================
+
+The generated top times every arc of the Liberty views once, with ideal
+clocks and no port delay. Its slacks are not judged: its own registers would
+be clocked with no latency, while the block's registers are clocked after the
+insertion delays given above, and the port budgets assume that the top
+launches and captures at the block's mean clock arrival (section Port
+budgets). Its hold figures are therefore not those of a top.
 
 Threshold flavours
 ==================
@@ -351,11 +362,11 @@ on any SLVT cell and on any difference between the netlist and the layout.
 ========= ======== ======== ============ ========
 Flavour   Cells    Share    Area (um2)   Share
 ========= ======== ======== ============ ========
-RVT       59,458   66.1%    6,048.2      45.3%
-LVT       30,491   33.9%    7,296.0      54.7%
+RVT       59,452   66.1%    6,046.3      45.3%
+LVT       30,514   33.9%    7,298.9      54.7%
 SLVT      0        0%       0            0%
 ========= ======== ======== ============ ========
 
 The GDS instantiates the same counts in 59 RVT and 67 LVT structures, and none
-of its 126 standard-cell structures is an SLVT cell (run 022). Taps and filler
+of its 126 standard-cell structures is an SLVT cell (run 023). Taps and filler
 are not counted.

@@ -10,7 +10,7 @@ SLVT mask, at 850 MHz on the core clock, with 14 SRAM macros.
 
 ![routed ksp_slice](doc/images/ksp_slice_routed.png)
 
-The routed block of run 022 (`flow/image.py`, taps and filler left out):
+The routed block of run 023 (`flow/image.py`, taps and filler left out):
 the FFT engine in blue, the corner-turn in green, the ingress in orange, the
 egress in red, the sequencer in purple, the ring node in brown, the
 feedthrough stages in pink, clock-tree buffers in black and the other cells
@@ -19,19 +19,20 @@ the ring node outlined in black, and the M9 straps in yellow.
 doc/images/ksp_slice_place.png is the same view of its placement.
 
 The block is **signed off**. `make signoff` ran from a clean clone of commit
-e7d4dcf with an empty build folder in one piece (run 022, 2 hours 37
+bbc95c1 with an empty build folder in one piece (run 023, 2 hours 35
 minutes at 8 threads) and ended in `SIGNOFF PASS` with 28 checks passed and
 `final-checks: PASS`; `signoff run signoff/ksp_slice.toml --release` on that
 build, with this run's figures committed in runs/signoff.csv, ended in
 `SIGNOFF PASS` with 29 checks passed, the release bars (goals, record)
 among them.
-Setup is met by 2.3 ps and hold by 0.8 ps in both modes at every corner;
+Setup is met by 31.6 ps and hold by 8.5 ps in both modes at every corner;
 DRC, LVS, routing, data and clock slew, the clocks (port skew, the fabric
 clock's spread of 20.4 ps) and the IR drop pass, and signoff/pending is
-empty. Later commits change the records, the documents, the cell-count
-script and the picture script, not the flow's stages, the constraints or
-the RTL. Both timing margins are thin and rest on the macros' typical-only
-views (Open items).
+empty. The hold margin covers the 4 to 6 ps by which flat timing at a top
+reads hold inside a block worse than the block alone. Later commits change
+only the records and the documents, not the flow's stages, the constraints
+or the RTL. Timing through the macros rests on their typical-only views
+(Open items).
 
 ## RTL freeze
 
@@ -51,35 +52,35 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of runs/022 come from the sign-off command and the project's own
-checks on the block that the flow of commit e7d4dcf built. Timing through the
+Figures of runs/023 come from the sign-off command and the project's own
+checks on the block that the flow of commit bbc95c1 built. Timing through the
 14 macros rests on their typical-only views with a 10% derate, so slack and
 power are estimates there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +2.3 ps (sign-off, every mode and corner; estimate through the macros) | runs/022, e7d4dcf |
-| Hold at FF | WNS >= 0 | +0.8 ps (sign-off, both modes) | runs/022, e7d4dcf |
-| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | runs/022, e7d4dcf |
+| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +31.6 ps (sign-off, every mode and corner; estimate through the macros) | runs/023, bbc95c1 |
+| Hold at FF | WNS >= 0 | +8.5 ps (sign-off, both modes; 0.8 ps in runs/022) | runs/023, bbc95c1 |
+| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | runs/023, bbc95c1 |
 | Reference model budget | at most 104 | 99.11 cycles per pencil, worst 18 conflict cycles per y round | model/report.txt |
-| Placed instances | about 50,000 | 89,949 cells at sign-off (85,758 at synthesis), breakdown in the plan's Size section | runs/022, e7d4dcf |
-| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% at the freeze, 52.28% at the floorplan | runs/022, e7d4dcf |
-| SLVT instances | 0 | 0 (synthesis, placement, final netlist and layout) | runs/022, e7d4dcf |
-| RVT / LVT mix | recorded | 66.1% RVT / 33.9% LVT of 89,949 cells (45.3% / 54.7% of cell area) | runs/022, e7d4dcf |
-| Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | runs/022, e7d4dcf |
-| Feedthrough stage skew | within 5% of the fabric period | 20.4 ps at SS, 15.0 ps at FF (limit 50 ps) | runs/022, e7d4dcf |
-| Utilization | recorded | 52.28% at floorplan, 57.20% routed (cells and macros over the core) | runs/022, e7d4dcf |
-| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | runs/022, e7d4dcf |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors | runs/022, e7d4dcf |
-| Static IR drop | 3% per rail | 1.94% VDD, 1.88% VSS at 100.29 mW (estimate: macro power from Liberty) | runs/022, e7d4dcf |
-| Clock slew at TT | 60 ps | 50.7 ps worst | runs/022, e7d4dcf |
-| Data slew at SS | 320 ps | 0 pins over, worst 301 ps (4 pins over, worst 338 ps, in runs/021) | runs/022, e7d4dcf |
-| Port clock skew | 5% of the period (58.8 ps for clk_core) | 19.9 ps for clk_core at SS, 0 of 317 port registers over | runs/022, e7d4dcf |
-| DRC, LVS | clean | clean | runs/022, e7d4dcf |
-| Routing | clean | clean (1 M2 spacing violation beside an SRAM in runs/021) | runs/022, e7d4dcf |
-| Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | runs/022, e7d4dcf |
-| Four-state reset | no control output X | no control output X after reset | runs/022, e7d4dcf |
-| Hold cells | as few as the tree allows | 1,949 (7,873 in run 015, before the restitch) | runs/022, e7d4dcf |
+| Placed instances | about 50,000 | 89,966 cells at sign-off (85,758 at synthesis), breakdown in the plan's Size section | runs/023, bbc95c1 |
+| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% at the freeze, 52.28% at the floorplan | runs/023, bbc95c1 |
+| SLVT instances | 0 | 0 (synthesis, placement, final netlist and layout) | runs/023, bbc95c1 |
+| RVT / LVT mix | recorded | 66.1% RVT / 33.9% LVT of 89,966 cells (45.3% / 54.7% of cell area) | runs/023, bbc95c1 |
+| Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | runs/023, bbc95c1 |
+| Feedthrough stage skew | within 5% of the fabric period | 20.4 ps at SS, 15.0 ps at FF (limit 50 ps) | runs/023, bbc95c1 |
+| Utilization | recorded | 52.28% at floorplan, 57.20% routed (cells and macros over the core) | runs/023, bbc95c1 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | runs/023, bbc95c1 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors | runs/023, bbc95c1 |
+| Static IR drop | 3% per rail | 1.94% VDD, 1.88% VSS at 100.29 mW (estimate: macro power from Liberty) | runs/023, bbc95c1 |
+| Clock slew at TT | 60 ps | 50.7 ps worst | runs/023, bbc95c1 |
+| Data slew at SS | 320 ps | 0 pins over, worst 301 ps (4 pins over, worst 338 ps, in runs/021) | runs/023, bbc95c1 |
+| Port clock skew | 5% of the period (58.8 ps for clk_core) | 19.9 ps for clk_core at SS, 0 of 317 port registers over | runs/023, bbc95c1 |
+| DRC, LVS | clean | clean | runs/023, bbc95c1 |
+| Routing | clean | clean (1 M2 spacing violation beside an SRAM in runs/021) | runs/023, bbc95c1 |
+| Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | runs/023, bbc95c1 |
+| Four-state reset | no control output X | no control output X after reset | runs/023, bbc95c1 |
+| Hold cells | as few as the tree allows | 1,966, 20 of them on the routed block (7,873 in run 015, before the restitch) | runs/023, bbc95c1 |
 
 ## Layout of the repository
 
@@ -116,14 +117,14 @@ lock,design,bench,coverage,mutants` (coverage joined CI at the RTL freeze),
 the flow through placement with its checks, and `signoff run --early` on the
 placed database, side by side (`make -k -j6`); a part that fails stops only
 what depends on it, and `make ci` still fails at the end. A clean-clone run
-of `.ci/run` took 1,549 s on commit f18da61. `make signoff` builds the level from a clean build folder to
+of `.ci/run` took about 1,610 s on commit bbc95c1 (runs/023). `make signoff` builds the level from a clean build folder to
 GDS (`make ci-place cts route eco finish gds views`), runs `signoff run
 signoff/ksp_slice.toml` in both modes at every corner, and then the project's
 own checks (`make final-checks`): the scan flush through all 16 chains, the
 four-state reset simulation, the utilization and the fabric clock's spread
 over the three feedthrough stages, and the RVT/LVT mix with zero SLVT cells.
-It ran in 2 hours 21 minutes at 8 threads in run 015 and in 2 hours 37
-minutes in run 022, 20 minutes of which routed three hold delay cells on the
+It ran in 2 hours 21 minutes at 8 threads in run 015 and in 2 hours 35
+minutes in run 023, 24 minutes of which routed 20 hold delay cells on the
 routed block; `SIGNOFF_FLAGS=--record`
 passes `--record` to the sign-off command, which CI cannot do. The own checks all run,
 and `make final-checks` fails at the end with the list of those that missed.
@@ -137,13 +138,18 @@ a link to a cache folder.
 
 ## Open items
 
-- **Thin timing margins.** Run 022 met hold by 0.75 ps at FF, from
-  `u_ingress.port_data[61]` into `u_ingress.g_entry[12].entry[61]` (the
-  routed-block stage places delay cells only where hold is below 0, with no
-  margin), and setup by 2.35 ps at SS, from the forward butterfly's
-  `out_sample[48]` into a carry register of twiddle multiplier 1.
-  Both figures rest on the macros' typical-only views, and a top's own clock
-  tree and pin wiring can move hold by more than 0.75 ps. The integration
+- **Timing margins.** Run 023 meets hold by 8.5 ps at FF, from
+  `u_ingress.port_data[38]` into `u_ingress.g_entry[12].entry[38]`, and
+  setup by 31.6 ps at SS, from the forward butterfly's `out_sample[74]` into
+  twiddle multiplier 1. Run 022 had met them by 0.75 and 2.35 ps; the
+  routed-block stage now places delay cells wherever hold is under 8 ps and
+  takes LVT twins on paths under 25 ps of setup (runs/023). The hold margin
+  leaves 2.5 ps beyond the 4 to 6 ps that flat timing at a top may take, and
+  was shown on this one run. The paths into the ingress pair buffer stand at
+  the edge of hold because the entry registers' clock arrives 86 to 91 ps
+  after the launching registers' at FF on the worst of them (runs/023);
+  that skew was not reduced. Timing
+  through the macros rests on their typical-only views. The integration
   manual asks the top to time the block's port paths again.
 - The data slew and routing items of run 021 are closed by run 022: the
   lane's long nets get x2 flops at placement (150 west-stage registers) and
@@ -151,9 +157,9 @@ a link to a cache folder.
   fix was tried on more than this one run, and the route's clean result on
   one run does not show that the spacing miss beside a bank cannot recur.
 - The NoC output pins are driven from cells over 40 um inside the block (130
-  of 131 on run 015's placement; not counted on the placements of runs 020
-  to 022, whose repair differs), and 26 of those
-  nets carry the egress's own loads (runs/019).
+  of 131 on run 015's placement and again on the routed block of run 023,
+  where the farthest driver stands 167.9 um from its pin), and 26 of those
+  nets carry the egress's own loads (runs/019, runs/023).
   A place-stage fix is on branch `port-buffers`, through placement only. The
   NoC output Liberty arcs read up to 90 ps shorter than flat timing (runs/013);
   whether the fix closes that gap is not measured. The manual asks the top to
@@ -161,7 +167,7 @@ a link to a cache folder.
 - The 28 SRAM supply pins have no `pg_pin` in the macros' Liberty, so the
   power netlist connects them by name only.
 - The clk_core latency spread, 368.9 to 487.3 ps at SS in the port clock
-  report of run 022, was not reduced; the port registers meet their skew
+  reports of runs 022 and 023, was not reduced; the port registers meet their skew
   limit.
 - The planned feedthrough floorplan of runs 014 and 016 (pins spread down
   both edges, port strips, registers in pin order) halves the use of the
@@ -181,12 +187,15 @@ a link to a cache folder.
 
 ## Release 1.0
 
-Release 1.0 is the flow of commit e7d4dcf as built in run 022 (runs/022):
+Release 1.0 is the flow of commit bbc95c1 as built in run 023 (runs/023):
 the RTL as frozen, the flow, the constraints of both modes, and the hand-off
 views that `make views` builds from the final database (GDS, netlists, SPEF
-and Liberty at SS and FF, the abstract LEF, the SDC of each mode, the port
-clock reports and the RVT/LVT mix, each read back by another tool), with
-doc/integration.rst as the integration manual, which gives run 022's
-figures. Its verdict is `SIGNOFF PASS` with `final-checks: PASS`, and
-`signoff run --release` passed on the same build (runs/022). The items
-above stay open; none of them is a sign-off item.
+and Liberty at SS and FF, each corner in a session of its own, the abstract
+LEF, the SDC of each mode, the port clock reports and the RVT/LVT mix, each
+read back by another tool), with doc/integration.rst as the integration
+manual, which gives run 023's figures. Its verdict is `SIGNOFF PASS` with
+`final-checks: PASS`, and `signoff run --release` passed on the same build
+at commit 339e6fa, which adds only run 023's runs/signoff.csv (runs/023).
+Run 022 (commit e7d4dcf) had passed the same bars with hold met by 0.75 ps;
+run 023 replaces it for the hold margin at the top. The items above stay
+open; none of them is a sign-off item.

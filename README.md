@@ -29,7 +29,9 @@ Setup is met by 31.6 ps and hold by 8.5 ps in both modes at every corner;
 DRC, LVS, routing, data and clock slew, the clocks (port skew, the fabric
 clock's spread of 20.4 ps) and the IR drop pass, and signoff/pending is
 empty. The hold margin covers the 4 to 6 ps by which flat timing at a top
-reads hold inside a block worse than the block alone. Later commits change
+reads hold inside a block worse than the block alone (the sign-off
+command's closing notes, section asap7 at 20,000 cells and more). Later
+commits change
 only the records and the documents, not the flow's stages, the constraints
 or the RTL. Timing through the macros rests on their typical-only views
 (Open items).

@@ -18,7 +18,7 @@ DESIGN_TOP = $(call design_field,top)
 # run a stage into its log, and show the end of the log when it fails
 run = mkdir -p $(LOGS) $(BUILD)/reports && ($(1)) > $(LOGS)/$(2).log 2>&1 || (tail -n 30 $(LOGS)/$(2).log; exit 1)
 
-.PHONY: kit synth floorplan pdn place image ci-place check-floorplan check-vt check-logs early clean-build
+.PHONY: kit synth floorplan pdn place image ci-place check-floorplan check-noc check-vt check-logs early clean-build
 
 kit: $(KIT)
 
@@ -65,13 +65,17 @@ check-floorplan: $(BUILD)/3_place.odb
 	$(call run,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
 	@grep "^check_floorplan:" $(LOGS)/check_floorplan.log
 
+check-noc: $(BUILD)/3_place.odb
+	$(call run,$(OPENROAD) scripts/check_noc_boundary.tcl,check_noc_boundary)
+	@grep "^check_noc_boundary:" $(LOGS)/check_noc_boundary.log
+
 # a constraint that matches nothing shows as a warning in the stage logs
 check-logs: $(BUILD)/3_place.odb
 	@if grep -HE '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)' $(LOGS)/2_floorplan.log $(LOGS)/3_place.log; then \
 	    echo "constraints name objects that do not exist"; exit 1; fi
 	@echo "check-logs: every constraint matched"
 
-ci-place: kit synth floorplan pdn place check-logs check-vt check-floorplan
+ci-place: kit synth floorplan pdn place check-logs check-vt check-floorplan check-noc
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ksp_slice.toml --early $(BUILD)/3_place.odb

@@ -43,7 +43,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	    -rd tech_file=build/kit/klayout/asap7.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 	@grep -E "^\[(ERROR|WARNING)\]" $(LOGS)/6_gds.log || true
 
-# hand-off views: LEF, netlists, SDC and GDS, Liberty and SPEF one corner a session, then the port clock, threshold mix and read-back reports
+# hand-off views: LEF, netlists, SDC and GDS, Liberty and SPEF one corner a session, then the port clock, threshold mix
+# and read-back reports, and the liberty against flat timing, which fails the target beyond 10 ps at any interface
 .PHONY: views final-checks routed-image signoff
 
 views: $(BUILD)/6_final.gds
@@ -60,6 +61,10 @@ views: $(BUILD)/6_final.gds
 	    --out $(BUILD)/views/ksp_slice.vt_mix.txt,7_vt_mix)
 	$(call run,$(OPENROAD) scripts/read_views.tcl,7_read_views)
 	@tail -n 1 $(BUILD)/views/ksp_slice.vt_mix.txt $(BUILD)/views/ksp_slice.read_views.txt
+	@status=0; for corner in SS FF; do \
+	    CHECK_CORNER=$$corner $(OPENROAD) scripts/model_check.tcl > $(LOGS)/7_model_check_$$corner.log 2>&1 || status=1; \
+	    grep "^model_check:" $(LOGS)/7_model_check_$$corner.log || tail -n 30 $(LOGS)/7_model_check_$$corner.log; \
+	done; exit $$status
 
 # the project's own checks of the routed block, beside the sign-off command
 # a failed check does not stop the others, and the target fails at the end with the names of all that missed
@@ -74,6 +79,12 @@ final-checks: $(BUILD)/6_final.odb
 	        missed="$$missed final_checks_$$corner"; \
 	    fi; \
 	done; \
+	if NOC_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_noc_boundary.tcl > $(LOGS)/final_noc_boundary.log 2>&1; then \
+	    grep "^check_noc_boundary:" $(LOGS)/final_noc_boundary.log; \
+	else \
+	    tail -n 30 $(LOGS)/final_noc_boundary.log; \
+	    missed="$$missed check_noc_boundary"; \
+	fi; \
 	echo "$(PYTHON) scripts/check_vt.py $(BUILD)/6_final.v $(BUILD)/6_final.def"; \
 	$(PYTHON) scripts/check_vt.py $(BUILD)/6_final.v $(BUILD)/6_final.def || missed="$$missed check_vt"; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/6_final.v SCAN_CHAINS=$(BUILD)/scan_chains.txt || missed="$$missed scan_flush"; \
@@ -94,8 +105,9 @@ routed-image: $(BUILD)/6_final.odb flow/image.py
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-build
-	$(MAKE) ci-place cts route eco finish gds views
+	$(MAKE) ci-place cts route eco finish gds
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/ksp_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) final-checks || status=1; \
 	exit $$status

@@ -284,6 +284,147 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
+# clk_core groups aligned
+# the tree builder balances the clock gates as macro sinks, without their subtrees, and the later moves of gates and
+# leaf buffers shift each group again, so the mean arrival of the registers behind each gate and of the ungated
+# registers spread over 90 ps at SS in run 023. Delay buffers above groups that are late anyway are taken out, and
+# then pad buffers go in front of the topmost cells that serve only one early group, toward the latest group.
+proc tree_input {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    return [expr {[string match ICG* $master] ? $pin eq "CLK" : [regexp {^(BUF|INV|CKINV)} $master] && $pin eq "A"}]
+}
+
+proc survey_groups {root_net} {
+    global parent_of groups_below arrivals cell_input
+    array unset parent_of
+    array unset groups_below
+    array unset arrivals
+    array unset cell_input
+    set pending [list [list $root_net "" ungated]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net above group
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[tree_input $iterm]} {
+                set gate [string match ICG* [[$inst getMaster] getName]]
+                set parent_of($name) $above
+                set cell_input($name) $iterm
+                set output [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending [list $output $name [expr {$gate ? $name : $group}]]
+                }
+                continue
+            }
+            set pin [sta::find_pin "[string map {\\ {}} $name]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set time [get_property $pin arrival_max_rise]
+            if {![string is double -strict $time] || $time > 1e6} continue
+            lappend arrivals($group) $time
+            for {set cell $above} {$cell ne ""} {set cell $parent_of($cell)} {
+                dict set groups_below($cell) $group 1
+            }
+        }
+    }
+    set means {}
+    foreach group [array names arrivals] {
+        dict set means $group [expr {[tcl::mathop::+ {*}$arrivals($group)] / [llength $arrivals($group)]}]
+    }
+    return $means
+}
+
+proc bypass_buffer {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc add_pads {name count} {
+    global cell_input cts_pad_buffer
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cts_pad_buffer]
+    set iterm $cell_input($name)
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set pad clkbuf_pad_[incr ::pad_count]
+        set buffer [odb::dbInst_create $block $master $pad]
+        set output [odb::dbNet_create $block ${pad}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $iterm connect $net
+}
+
+if {$cts_align_groups} {
+    set ::pad_count 0
+    set root [[$block findBTerm clk_core] getNet]
+    set bypassed 0
+    for {set round 0} {$round < 4} {incr round} {
+        set means [survey_groups $root]
+        set ungated [dict get $means ungated]
+        set late {}
+        foreach name [lsort [array names groups_below]] {
+            if {![string match delaybuf_* $name]} continue
+            set total 0.0
+            set count 0
+            foreach group [dict keys $groups_below($name)] {
+                set total [expr {$total + [dict get $means $group] * [llength $arrivals($group)]}]
+                incr count [llength $arrivals($group)]
+            }
+            if {$total / $count < $ungated + $cts_pad_step / 2} continue
+            if {[llength [lmap other $late {expr {[dict keys $groups_below($other)] eq [dict keys $groups_below($name)] ? 1 : [continue]}}]]} continue
+            lappend late $name
+        }
+        if {![llength $late]} break
+        foreach name $late {
+            bypass_buffer $name
+        }
+        incr bypassed [llength $late]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    for {set pass 1} {$pass <= $cts_pad_passes} {incr pass} {
+        set means [survey_groups $root]
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+        set added 0
+        dict for {group mean} $means {
+            set count [expr {int(round(($target - $mean) / $cts_pad_step))}]
+            if {$count <= 0} continue
+            foreach name [array names groups_below] {
+                if {[dict keys $groups_below($name)] ne [list $group]} continue
+                set parent $parent_of($name)
+                if {$parent ne "" && [dict keys $groups_below($parent)] eq [list $group]} continue
+                add_pads $name $count
+                incr added $count
+            }
+        }
+        puts [format "cts: clk_core group means %.1f to %.1f ps, %d pad buffers toward %.1f ps" \
+            [tcl::mathfunc::min {*}[dict values $means]] $target $added $target]
+        adopt_new_cells
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set means [survey_groups $root]
+    puts [format "cts: clk_core groups aligned, %d delay buffers bypassed, %d pads, group means %.1f to %.1f ps" $bypassed \
+        $::pad_count [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+}
+
 # scan chains along the clock leaves
 if {$cts_restitch} {
     lassign [restitch_chains $build/scan_chains.txt] leaf_hops later length new_leaf_hops new_later new_length

@@ -226,6 +226,101 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: lane holds $rest_count other feedthrough and fabric reset cells, the edge stages $port_count port cells"
 
+# noc port strips
+# each stream's port registers stand in an exclusive strip along the south edge under its pins, with the cells between
+# them and their pins, the gates that drive its outputs and the single-load cells that feed them. The strip is sized for the scan flops and a port
+# buffer a pin. The strips stop at the clock gap, which the tree's root buffer needs.
+set noc_span [expr {128 * $noc_pin_pitch}]
+set clock_gap 4.0
+set noc_extent [dict create \
+    noc_in [list [expr {$centre_x - $clock_gap - $noc_span}] [expr {$centre_x - $clock_gap}]] \
+    noc_out [list [expr {$centre_x + $clock_gap}] [expr {$centre_x + $clock_gap + $noc_span}]]]
+set port_buffer_area [expr {[microns [[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] getWidth]] * $row_height}]
+
+proc strip_members {patterns} {
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]] && [is_flop $inst]} {
+                dict set members $inst 1
+                break
+            }
+        }
+    }
+    foreach inst [dict keys $members] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isInputSignal] && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+                set driver [[$net getFirstOutput] getInst]
+                if {![is_flop $driver]} {
+                    dict set members $driver 1
+                }
+            }
+            if {[$iterm isOutputSignal]} {
+                set pending [list [list $net {}]]
+                while {[llength $pending]} {
+                    lassign [lindex $pending 0] current path
+                    set pending [lrange $pending 1 end]
+                    if {[llength [$current getBTerms]]} {
+                        foreach cell $path {
+                            dict set members $cell 1
+                        }
+                    }
+                    if {[llength $path] >= 3} continue
+                    foreach load [$current getITerms] {
+                        set next [$load getInst]
+                        if {![$load isInputSignal] || ![is_buffer $next]} continue
+                        set output [$next findITerm Y]
+                        if {[$output getNet] ne "NULL"} {
+                            lappend pending [list [$output getNet] [concat $path [list $next]]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $members]
+}
+
+
+foreach {name patterns} $noc_strip_patterns {
+    lassign [dict get $noc_extent $name] pins_left pins_right
+    if {$name eq "noc_in"} {
+        set pins_left [expr {$pins_left - $noc_strip_overhang}]
+    } else {
+        set pins_right [expr {$pins_right + $noc_strip_overhang}]
+    }
+    set left [expr {floor($pins_left / $site_width) * $site_width}]
+    set right [expr {ceil($pins_right / $site_width) * $site_width}]
+    set members [strip_members $patterns]
+    foreach bterm [$block getBTerms] {
+        if {[string match ${name}_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+            foreach inst [pin_drivers $bterm] {
+                if {$inst ni $members} {
+                    lappend members $inst
+                }
+            }
+        }
+    }
+    set area 0.0
+    foreach inst $members {
+        lassign [size_of $inst] width height
+        set area [expr {$area + $width * $height * ([is_flop $inst] ? $scan_growth : 1.0)}]
+    }
+    set area [expr {$area + 132 * $port_buffer_area}]
+    set rows [expr {int(ceil($area / ($noc_strip_density * ($right - $left) * $row_height)))}]
+    set top [expr {$core_bottom + $rows * $row_height}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu $left] [dbu $core_bottom] [dbu $right] [dbu $top]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "floorplan: strip %-7s %7.1f-%7.1f um, %d rows, %d cells, %.1f um2" $name $left $right $rows [llength $members] $area]
+}
+
 # rows, keep-outs and taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -258,8 +353,6 @@ proc bus {name high {low 0}} {
 }
 
 # south: noc streams either side of the core clock
-set noc_span [expr {[llength [bus noc_in_data 127]] * $noc_pin_pitch}]
-set clock_gap 4.0
 pin_row [concat [bus noc_in_data 127] noc_in_first noc_in_last noc_in_valid noc_in_ready] south \
     [expr {$centre_x - $clock_gap - $noc_span}] [expr {$centre_x - $clock_gap}] $edge_layer_vertical
 pin_row {clk_core rst_core_n} south [expr {$centre_x - 1}] [expr {$centre_x + 1}] $edge_layer_vertical

@@ -81,6 +81,58 @@ proc band {name} {
     return [$property getValue]
 }
 
+# noc port paths
+proc is_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+# the cells from an output pin back to its first gate or register
+proc pin_drivers {bterm} {
+    set cells {}
+    set driver [[$bterm getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        lappend cells $inst
+        if {![is_buffer $inst]} break
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    return $cells
+}
+
+# the cells that a net drives through buffers and at most two gates
+proc noc_reached {net} {
+    set found {}
+    set pending [list [list $net 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] current gates
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $found $inst]} continue
+            dict set found $inst 1
+            if {[is_flop $inst]} continue
+            set next_gates [expr {$gates + ![is_buffer $inst]}]
+            if {$next_gates > 2} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] $next_gates]
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc in_strip {inst} {
+    set group [$inst getGroup]
+    return [expr {$group ne "NULL" && [$group getName] in {noc_in noc_out}}]
+}
+
 # the cells placed so far, against which adopt_new_cells finds the new ones
 proc remember_placed {} {
     global placed_before

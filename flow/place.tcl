@@ -21,6 +21,56 @@ set_thread_count $place_threads
 global_placement -timing_driven -routability_driven -density $place_density -max_phi_coef $place_max_phi_coef \
     -pad_left $place_pad -pad_right $place_pad
 set_thread_count $threads
+write_db $build/3_1_global_place.odb
+
+# noc port registers under their pins
+# the placer leaves a strip's registers anywhere along it, up to 40 um from their pins, so each register, with the
+# strip cells on its single-load nets and the gate in front of an output, is moved under its pin and legalized later
+proc strip_cluster {inst} {
+    set cluster [list $inst]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [in_strip $neighbour] && ![is_flop $neighbour]} {
+                lappend cluster $neighbour
+            }
+        }
+    }
+    return $cluster
+}
+
+set moved {}
+set strip_y [expr {[[$block getCoreArea] yMin] + [dbu $row_height]}]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^noc_(in|out)_} [$bterm getName]]} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set cells [pin_drivers $bterm]
+        set last [lindex $cells end]
+        if {![is_flop $last]} {
+            foreach iterm [$last getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+                    lappend cells [[[$iterm getNet] getFirstOutput] getInst]
+                }
+            }
+        }
+    } elseif {[$bterm getName] ni $noc_gated_ports} {
+        set cells [noc_reached [$bterm getNet]]
+    } else {
+        continue
+    }
+    foreach inst $cells {
+        if {![in_strip $inst] || [dict exists $moved $inst] || !([is_flop $inst] || $inst eq [lindex $cells 0] && [$bterm getIoType] eq "OUTPUT")} continue
+        foreach cell [strip_cluster $inst] {
+            if {[dict exists $moved $cell]} continue
+            $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $strip_y
+            dict set moved $cell 1
+        }
+    }
+}
+puts "place: [dict size $moved] noc strip cells moved under their pins"
 
 # scan chains by location
 stitch_chains $core_chain_count $enable_net $build/scan_chains.txt
@@ -29,25 +79,62 @@ global_connect
 # port buffers
 # every port that switches meets a buffer or an inverter. The clock inputs meet the trees' root buffers, and the
 # scan enable and mode stay constant in every mode.
+# A noc pin's buffer stands at the pin in its stream's strip and serves the pin alone: an output's buffer takes only
+# the port from its net, so that the unit's own loads stay in front of it, and a buffer that synthesis left on a noc
+# net serves only within reach of the pin. The wire between buffer and pin is kept from repair.
 set port_buffer_master BUFx2_ASAP7_75t_R
 set port_buffers 0
+set noc_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_fab clk_ring scan_en scan_mode}} continue
+    set name [$bterm getName]
+    if {[$net getSigType] in {POWER GROUND} || $name in {clk_core clk_fab clk_ring scan_en scan_mode}} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    lassign [$bterm getFirstPinLocation] found x y
+    if {[regexp {^(noc_in|noc_out)_} $name -> strip]} {
+        set buffered 0
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        set cells [expr {$output ? [list [$net getFirstOutput]] : $loads}]
+        if {[llength $cells] == 1 && ($output ? [llength $loads] == 0 : 1)} {
+            set cell [[lindex $cells 0] getInst]
+            lassign [[lindex $cells 0] getAvgXY] found cell_x cell_y
+            if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]] &&
+                [microns [expr {abs($cell_x - $x) + abs($cell_y - $y)}]] <= $noc_port_reach} {
+                set buffered 1
+            }
+        }
+        if {$buffered} continue
+        if {$output} {
+            insert_buffer -load_pins [get_ports $name] -buffer_cell $port_buffer_master \
+                -location [list [microns $x] [microns $y]] -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+        } else {
+            insert_buffer -net [$net getName] -buffer_cell $port_buffer_master -location [list [microns $x] [microns $y]] \
+                -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+        }
+        set pin_net [$bterm getNet]
+        set buffer [expr {$output ? [[$pin_net getFirstOutput] getInst] : [[lindex [$pin_net getITerms] 0] getInst]}]
+        [$block findGroup $strip] addInst $buffer
+        lappend noc_buffers $buffer
+        incr port_buffers
+        continue
+    }
     set direct 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT") &&
-            ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isOutputSignal] == $output && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
             set direct 1
         }
     }
     if {!$direct} continue
-    lassign [$bterm getFirstPinLocation] found x y
     insert_buffer -net [$net getName] -buffer_cell $port_buffer_master -location [list [microns $x] [microns $y]] \
         -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
     incr port_buffers
 }
-puts "place: $port_buffers port buffers"
+foreach bterm [$block getBTerms] {
+    if {[regexp {^noc_(in|out)_} [$bterm getName]]} {
+        set_dont_touch [get_nets [[$bterm getNet] getName]]
+    }
+}
+puts "place: $port_buffers port buffers, [llength $noc_buffers] of them at noc pins"
 
 # repair and legalize
 estimate_parasitics -placement

@@ -66,6 +66,17 @@ set edge_fence_density 0.30
 set ring_node_density 0.55
 # the ring node stands just east of the mid-span stage, out of the east stage's way
 set ring_node_gap 4.0
+# noc port registers in exclusive strips under their pins, one for each stream, reaching past the outer pin
+set noc_strip_patterns {
+    noc_in {u_ingress.port_* u_ingress.ready$*}
+    noc_out {u_egress.noc_out_*}
+}
+set noc_strip_density 0.5
+set noc_strip_overhang 4.0
+# the noc handshake ports, which the rtl joins to their registers through gates
+set noc_gated_ports {noc_in_valid noc_in_ready noc_out_valid noc_out_ready}
+# a buffer that synthesis left on a noc net serves as the port's buffer within this distance of the pin, in um
+set noc_port_reach 10.0
 set tap_distance 25
 
 # pins

@@ -18,6 +18,15 @@ set cts_restitch [expr {[info exists ::env(CTS_RESTITCH)] ? $::env(CTS_RESTITCH)
 # a chain's first and last flop arrive within this percentage of their domain's mean clock arrival, taken at the
 # earliest corner (sign-off allows 5% of the period, 58.8 ps for clk_core; 5% of the mean is about 14 ps at FF)
 set cts_port_band_percent 5
+# clk_core arrivals at every sink within this share of the period at SS, and the ingress entries clocked within this
+# many ps of the port_data registers that load them at FF, so that their hold closes without delay cells
+set cts_spread_percent 5.0
+set entry_pair_limit 30.0
+# clk_core's gated groups and its ungated registers are aligned after the tree, with pads of about 25 ps each at SS
+set cts_align_groups [expr {[info exists ::env(CTS_ALIGN)] ? $::env(CTS_ALIGN) : 1}]
+set cts_pad_buffer BUFx4_ASAP7_75t_L
+set cts_pad_step 25.0
+set cts_pad_passes 2
 
 # repair after the tree, in ps
 set setup_margin 0

@@ -64,6 +64,48 @@ set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$ar
 puts [format "final_checks: %s clk_fab spread over the three stages %.1f ps, limit %.1f ps" $corner $spread $limit]
 expect {$spread <= $limit} [format "%s clk_fab spread %.1f ps over %.1f ps" $corner $spread $limit]
 
+# clk_core arrival at every register and macro clock pin, and at the ingress entries against port_data
+# each pin's arrival is taken midway between early and late, so the spread leaves out the derates
+proc midway {pin} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+set core_sinks [all_registers -clock clk_core -clock_pins]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            lappend core_sinks [get_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+set times [lsort -real [lmap pin $core_sinks {midway $pin}]]
+set spread [expr {[lindex $times end] - [lindex $times 0]}]
+set core_limit [expr {$cts_spread_percent / 100.0 * [get_property [get_clocks clk_core] period]}]
+puts [format "final_checks: %s clk_core %d sinks, arrival %.1f to %.1f ps, spread %.1f ps, limit %.1f ps" $corner \
+    [llength $times] [lindex $times 0] [lindex $times end] $spread $core_limit]
+if {$corner eq "SS"} {
+    expect {$spread <= $core_limit} [format "SS clk_core spread %.1f ps over %.1f ps" $spread $core_limit]
+}
+
+set entry_gap ""
+foreach pin [get_pins -hierarchical {u_ingress.port_data*/CLK}] {
+    set launch [midway $pin]
+    set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    foreach end [get_fanout -from $outputs -endpoints_only -flat -trace_arcs timing] {
+        if {[$end is_top_level_port]} continue
+        set cell [get_cells -of_objects $end]
+        if {![string match {u_ingress.g_entry*} [get_full_name $cell]]} continue
+        set gap [expr {[midway [get_pins -of_objects $cell -filter "name == CLK"]] - $launch}]
+        if {$entry_gap eq "" || $gap > $entry_gap} { set entry_gap $gap }
+    }
+}
+require {$entry_gap ne ""} "no port_data register loads an ingress entry"
+puts [format "final_checks: %s ingress entries clocked at most %.1f ps after the port_data registers that load them, limit %.1f ps" \
+    $corner $entry_gap $entry_pair_limit]
+if {$corner eq "FF"} {
+    expect {$entry_gap <= $entry_pair_limit} [format "FF ingress entries %.1f ps after port_data, over %.1f ps" $entry_gap $entry_pair_limit]
+}
+
 if {$failures} {
     puts "final_checks: $corner FAIL ($failures)"
     exit 1

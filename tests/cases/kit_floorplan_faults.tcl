@@ -26,5 +26,13 @@ set first [lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0]
 set flop [$first getInst]
 [$flop findITerm QN] disconnect
 
+# a noc output register and the buffer at another noc output pin 50 um inside the block
+set register [$block findInst {u_egress.noc_out_data[5]$_DFFE_PP_}]
+set buffer [[[[$block findBTerm {noc_out_data[0]}] getNet] getFirstOutput] getInst]
+foreach inst [list $register $buffer] {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + [dbu 50]}]
+}
+
 file mkdir $build/faults
 write_db $build/faults/3_place.odb

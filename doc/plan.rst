@@ -457,6 +457,34 @@ gives the outline that this froze. Bands from south to north:
   node (east end) and the reset synchronizers. The feedthrough pins use M4 and
   M6 within the lane's height.
 
+The NoC port registers stand in two exclusive strips along the south edge,
+one under each stream's pins. A strip reaches from 4 um beyond its outer pin
+to the 8 um gap that is left round ``clk_core`` and ``rst_core_n`` for their
+buffers. It holds the registers behind every NoC input and in front of every
+NoC output, the single-load gates that feed them, the cells between them and
+their pins and the handshake gates in front of ``noc_in_ready`` and
+``noc_out_valid``. Its height is the area of these cells, with the flops at
+their scan size and one BUFx2 for each pin, at 50% density. After global
+placement each register is moved under its pin with the strip cells on its
+single-load nets, and every NoC pin gets a BUFx2 at the pin that serves the
+pin alone.
+
+The floorplan targets at the NoC pins are:
+
+=========================================================== ========
+Target                                                      Distance
+=========================================================== ========
+a NoC output's driver, whose net has the pin as only load    20 um
+every load of a NoC input's net                              20 um
+a NoC port register (the gate, for a handshake port)         30 um
+=========================================================== ========
+
+``noc_in_valid``, ``noc_in_ready``, ``noc_out_valid`` and ``noc_out_ready``
+reach their registers through the handshake logic, so for them the register
+distance is measured at the gate in front of an output and not measured for
+an input. ``scripts/check_noc_boundary.tcl`` measures the targets on the
+placed database in CI and on the final one in ``make final-checks``.
+
 Signals route on M2 to M7, and M8 and M9 carry power only. The grid has M1 and
 M2 followpins, straps on M5 to M9 and macro connections on M5 over the macros'
 M4 pins. It is fed at points on the M9 straps on a 40 um checkerboard
@@ -470,7 +498,8 @@ Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and 10% on
 the macros, whose views are typical only. The twiddle and coefficient reads
 are issued a cycle ahead and registered beside the multipliers. The NoC ports
 have 470 ps outside each way, so every NoC input and output has a register at
-the port. The feedthrough's 500 ps in and out leave about 470 ps for each pin
+the port, in the strips below the pins, and the 470 ps are left to the top's
+wires and registers. The feedthrough's 500 ps in and out leave about 470 ps for each pin
 to stage wire, and the west-to-mid and mid-to-east runs are single fabric
 cycles.
 
@@ -817,6 +846,19 @@ sign-off run (run 008).
   at an ``ft_`` or ``ring_`` port join the fence at that edge. A repair
   buffer between two lane fences joins the lane, so that the buffers of the
   mid-to-east run stand along it.
+* A NoC pin's BUFx2 takes only the port from an output's net, so that the
+  egress's own loads stay in front of it, and a buffer that synthesis left on
+  a NoC net serves as the pin's buffer only within 10 um of the pin. In run
+  023 the place stage took any buffer on a port net as the port's buffer,
+  and 130 of the 131 NoC outputs were driven from more than 40 um away
+  (runs/024).
+* After the tree, the tree stage aligns the mean arrival of every clock
+  gate's registers with the ungated registers' at SS. The tree builder
+  balances the gates as macro sinks, without their subtrees, and the later
+  moves of gates and leaf buffers shift each group again: on run 023's
+  block the group means spread over 94 ps. Delay buffers above groups that
+  are late anyway are taken out, and then BUFx4 pads of about 25 ps go in
+  front of the topmost cell that serves one early group only (runs/024).
 * Each clock-tree leaf buffer is moved to the median of its registers before
   legalization. The tree builder had left some up to 50 um away where the
   channels between the SRAMs are full, and their leaf wires then reached

@@ -22,12 +22,14 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 4}] [expr {[$die yMax] - 400}] [expr {[$die xMax] / 4 + 24}] [$die yMax]
 
 # chain 3 cut after its first flop
-set first [lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0]
-set flop [$first getInst]
+set flop [[lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0] getInst]
+while {[$flop findITerm QN] eq "NULL"} {
+    set flop [[lindex [[[$flop findITerm Y] getNet] getITerms] end] getInst]
+}
 [$flop findITerm QN] disconnect
 
 # a noc output register and the buffer at another noc output pin 50 um inside the block
-set register [$block findInst {u_egress.noc_out_data[5]$_DFFE_PP_}]
+set register [lindex [pin_drivers [$block findBTerm {noc_out_data[5]}]] end]
 set buffer [[[[$block findBTerm {noc_out_data[0]}] getNet] getFirstOutput] getInst]
 foreach inst [list $register $buffer] {
     lassign [$inst getLocation] x y

@@ -16,7 +16,9 @@ Hand-off views
 
 ``make views`` writes every view from the flow's final database into
 ``build/ksp_slice/views`` and then reads each one back with a tool other than
-the one that wrote it. It fails if a view is missing or cannot be read.
+the one that wrote it. It fails if a view is missing or cannot be read, or
+if an interface's Liberty arcs differ from flat timing by more than 10 ps
+(section Liberty views against flat timing below).
 
 ================================ ============================================================ ==============
 File                             Contents                                                     Built by
@@ -32,6 +34,8 @@ ksp_slice.port_clocks_SS.txt,    clock arrival at the port registers            
 \_FF.txt
 ksp_slice.vt_mix.txt             cells and area per threshold flavour                         ``make views``
 ksp_slice.read_views.txt         pin map and the read-back of every view                      ``make views``
+ksp_slice.model_check_SS.txt,    each port's Liberty arc against flat timing                  ``make views``
+\_FF.txt
 ================================ ============================================================ ==============
 
 The kit has one set of extraction rules, so both SPEF files hold the same
@@ -43,18 +47,53 @@ there, and the reference is the register nearest the mean arrival at both.
 The Liberty views are written from a copy of the functional constraints
 without ``set_driving_cell``, because ``write_timing_model`` adds the clock
 port's driving cell (about 25 ps) to every arc, which makes hold look better
-at the top than in flat timing. The top adds its own drivers.
+at the top than in flat timing. The flow at the head of ``main`` also leaves
+out ``set_load``, because the arcs that ``write_timing_model`` writes keep the
+output load that a top then sets again. Release 1.0's views (run 023) were
+written with it. The top adds its own drivers and loads.
 
-A spot check of the SS view against flat timing of the block (run 011)
-found the clock-to-output arc of ``ft_out_data[0]`` within 1 ps (291 ps at
-4 fF), but that of ``noc_out_data[0]`` about 90 ps short of it (585 against
-675 ps). The net from that port's buffer to its pin has 86 ps of wire delay
-and a slew of 318 ps at the pin. In the released block (run 023) 130 of the
-131 NoC output pins are driven from a cell more than 40 um inside the block,
-and 26 of those nets also carry the egress's own loads; a place-stage
-change that puts a buffer at each pin that drives the pin alone was tried to
-placement only and is not in the release. Until the gap is explained, the
-NoC outputs should be timed flat at the top.
+Liberty views against flat timing
+---------------------------------
+
+``scripts/model_check.tcl``, the last step of ``make views`` in the flow at
+the head of ``main``, compares the views with flat timing of the routed block
+under the functional constraints at 4 fF, one corner a session. Each port's
+slack is read flat and again around the block as its Liberty cell, with every
+reference-pin budget moved to the clock port by its reference register's
+clock arrival. The largest difference of each interface, model minus flat,
+must stay within 10 ps. It reads, in ps:
+
+============= ============== ============== ============== ==============
+Interface     Release 1.0,   Release 1.0,   Run 025, SS    Run 025, FF
+              SS             FF
+============= ============== ============== ============== ==============
+NoC inputs    -44.4          -18.8          -43.2          -16.2
+NoC outputs   +15.0          +49.8          -0.3           +66.0
+ft inputs     -21.3          -11.7          -24.6          -12.1
+ft outputs    +39.9          +20.2          -1.0           +5.0
+ring inputs   -32.0          -9.0           -36.8          -8.8
+ring outputs  +37.4          +19.1          -1.3           +6.1
+============= ============== ============== ============== ==============
+
+At SS a setup arc is compared at the inputs and the latest clock to output at
+the outputs, and at FF a hold arc and the earliest clock to output. Release
+1.0's outputs read long by the 4 fF counted twice, and its NoC outputs also
+by the wire from buffers up to 168 um inside the block to the pins. In run
+025 every NoC pin is driven by a buffer at the pin, and every output is
+within 10 ps except ``noc_in_ready`` (+66.0 ps at FF) and ``noc_out_valid``
+(+10.7 ps at FF; the NoC data outputs read up to +9.7 ps). Each is the AND
+of a register and the synchronized reset, and the view keeps one arc for
+each edge, from the later of the two paths.
+
+The inputs miss in both. Their setup and hold arcs leave out the derates of
+5% on cells and nets: flat timing adds 5% of the data path and of the
+capture register's clock latency, while ``write_timing_model`` writes the
+check arcs without them, and a top's derate does not reach a check arc.
+
+The top should therefore time the NoC, feedthrough and ring inputs and
+``noc_in_ready`` and ``noc_out_valid`` flat, and with release 1.0 its outputs
+too, or add the figures of ``ksp_slice.model_check_SS.txt`` and ``_FF.txt``
+(one row for each port) to the views.
 
 Abstract
 --------

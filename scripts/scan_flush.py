@@ -125,9 +125,9 @@ def read_chains(path):
     return chains
 
 
-# the net a buffer tree is fed from, since repair buffers the scan enable
+# the net a buffer tree is fed from, since repair buffers the scan enable (66 deep to two chains in run 025)
 def buffered_source(net, instances, drivers):
-    for _ in range(64):
+    for _ in range(1000):
         found = drivers.get(net, [])
         if len(found) != 1:
             return net

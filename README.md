@@ -18,8 +18,8 @@ that the back end adds in cyan; macros in grey, the fences of the lane and
 the ring node outlined in black, and the M9 straps in yellow.
 doc/images/ksp_slice_place.png is the same view of its placement.
 
-The block is **signed off**. `make signoff` ran from a clean clone of commit
-bbc95c1 with an empty build folder in one piece (run 023, 2 hours 35
+Release 1.0 is **signed off**. `make signoff` ran from a clean clone of
+commit bbc95c1 with an empty build folder in one piece (run 023, 2 hours 35
 minutes at 8 threads) and ended in `SIGNOFF PASS` with 28 checks passed and
 `final-checks: PASS`; `signoff run signoff/ksp_slice.toml --release` on that
 build, with this run's figures committed in runs/signoff.csv, ended in
@@ -27,14 +27,21 @@ build, with this run's figures committed in runs/signoff.csv, ended in
 among them.
 Setup is met by 31.6 ps and hold by 8.5 ps in both modes at every corner;
 DRC, LVS, routing, data and clock slew, the clocks (port skew, the fabric
-clock's spread of 20.4 ps) and the IR drop pass, and signoff/pending is
-empty. The hold margin covers the 4 to 6 ps by which flat timing at a top
-reads hold inside a block worse than the block alone (the sign-off
-command's closing notes, section asap7 at 20,000 cells and more). Later
-commits change
-only the records and the documents, not the flow's stages, the constraints
-or the RTL. Timing through the macros rests on their typical-only views
-(Open items).
+clock's spread of 20.4 ps) and the IR drop pass. The hold margin covers the
+4 to 6 ps by which flat timing at a top reads hold inside a block worse than
+the block alone (the sign-off command's closing notes, section asap7 at
+20,000 cells and more). Timing through the macros rests on their
+typical-only views (Open items).
+
+The flow at the head of `main` is **not signed off**. It puts the NoC port
+registers in strips under their pins, aligns the core clock's gated groups
+after the tree and checks the Liberty views against flat timing (commit
+1606ec0). Its `make signoff` from a clean clone (run 025) ended in
+`SIGNOFF FAIL` on the clock slew at TT (8 pins, worst 74.979 ps against
+60 ps), with every other check of the sign-off command passing, and its own
+checks miss the new targets for the core clock's spread, the ingress entries'
+clock against port_data's and the Liberty input arcs. signoff/pending lists
+each with its figure and cause. Release 1.0 stays the released block.
 
 ## RTL freeze
 
@@ -55,7 +62,9 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures of runs/023 come from the sign-off command and the project's own
-checks on the block that the flow of commit bbc95c1 built. Timing through the
+checks on the block that the flow of commit bbc95c1 built (release 1.0). The
+last four rows are targets of the flow at the head of `main`, measured in
+run 025 on commit 1606ec0, which is not signed off. Timing through the
 14 macros rests on their typical-only views with a 10% derate, so slack and
 power are estimates there.
 
@@ -75,7 +84,7 @@ power are estimates there.
 | Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | runs/023, bbc95c1 |
 | Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors | runs/023, bbc95c1 |
 | Static IR drop | 3% per rail | 1.94% VDD, 1.88% VSS at 100.29 mW (estimate: macro power from Liberty) | runs/023, bbc95c1 |
-| Clock slew at TT | 60 ps | 50.7 ps worst | runs/023, bbc95c1 |
+| Clock slew at TT | 60 ps | 50.7 ps worst (74.979 ps, 8 pins over, in runs/025 at 1606ec0) | runs/023, bbc95c1 |
 | Data slew at SS | 320 ps | 0 pins over, worst 301 ps (4 pins over, worst 338 ps, in runs/021) | runs/023, bbc95c1 |
 | Port clock skew | 5% of the period (58.8 ps for clk_core) | 19.9 ps for clk_core at SS, 0 of 317 port registers over | runs/023, bbc95c1 |
 | DRC, LVS | clean | clean | runs/023, bbc95c1 |
@@ -83,6 +92,10 @@ power are estimates there.
 | Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | runs/023, bbc95c1 |
 | Four-state reset | no control output X | no control output X after reset | runs/023, bbc95c1 |
 | Hold cells | as few as the tree allows | 1,966, 20 of them on the routed block (7,873 in run 015, before the restitch) | runs/023, bbc95c1 |
+| NoC pins (floorplan) | output drivers and input loads within 20 um of their pins, port registers within 30 um | 1.8, 3.2 and 3.1 um on the final block (167.9, 1.9 and 169.3 um in run 023) | runs/025, 1606ec0 |
+| clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 94.8 ps, missed (118.5 ps in run 023) | runs/025, 1606ec0 |
+| Ingress entries after port_data at FF | 30 ps | 72.6 ps, missed (65.8 ps in run 023) | runs/025, 1606ec0 |
+| Liberty arcs against flat timing | 10 ps at every interface | outputs within 9.7 ps but `noc_in_ready` and `noc_out_valid` at FF (+66.0, +10.7 ps); inputs missed by up to 43.2 ps at SS | runs/025, 1606ec0 |
 
 ## Layout of the repository
 
@@ -119,7 +132,8 @@ lock,design,bench,coverage,mutants` (coverage joined CI at the RTL freeze),
 the flow through placement with its checks, and `signoff run --early` on the
 placed database, side by side (`make -k -j6`); a part that fails stops only
 what depends on it, and `make ci` still fails at the end. A clean-clone run
-of `.ci/run` took about 1,610 s on commit bbc95c1 (runs/023). `make signoff` builds the level from a clean build folder to
+of `.ci/run` took about 1,610 s on commit bbc95c1 (runs/023) and 2,144 s on
+commit 1606ec0, beside a flow run at 8 threads (runs/025). `make signoff` builds the level from a clean build folder to
 GDS (`make ci-place cts route eco finish gds views`), runs `signoff run
 signoff/ksp_slice.toml` in both modes at every corner, and then the project's
 own checks (`make final-checks`): the scan flush through all 16 chains, the
@@ -134,7 +148,10 @@ and `make final-checks` fails at the end with the list of those that missed.
 of each mode, and Liberty and SPEF at SS and FF, each corner in a session of
 its own) and the RVT/LVT mix and port clock reports to
 build/ksp_slice/views, and reads each view back with a tool other than the
-one that wrote it (runs/013). doc/integration.rst is the integration manual. `make vectors` regenerates tests/cases from the model
+one that wrote it (runs/013). Its last step compares every NoC, feedthrough
+and ring port's Liberty arcs with flat timing at SS and FF and fails beyond
+10 ps (runs/025); `make signoff` then goes on to the sign-off and the own
+checks and fails at the end. doc/integration.rst is the integration manual. `make vectors` regenerates tests/cases from the model
 and `make model-report` the schedule report. Builds go to build/, which may be
 a link to a cache folder.
 
@@ -158,19 +175,36 @@ a link to a cache folder.
   the route stage keeps M2 and M3 0.1 um off every macro (runs/022). Neither
   fix was tried on more than this one run, and the route's clean result on
   one run does not show that the spacing miss beside a bank cannot recur.
-- The NoC output pins are driven from cells over 40 um inside the block (130
-  of 131 on run 015's placement and again on the routed block of run 023,
-  where the farthest driver stands 167.9 um from its pin), and 26 of those
-  nets carry the egress's own loads (runs/019, runs/023).
-  A place-stage fix is on branch `port-buffers`, through placement only. The
-  NoC output Liberty arcs read up to 90 ps shorter than flat timing (runs/013);
-  whether the fix closes that gap is not measured. The manual asks the top to
-  time the NoC outputs flat.
+- **Flow at the head of `main` (run 025).** The NoC port registers now
+  stand in strips under their pins, and each NoC pin has a buffer at the
+  pin that serves it alone (1.8 um from its pin at the most, 167.9 um in
+  run 023). The run failed the sign-off's clock slew at TT on one leaf
+  (8 pins, worst 74.979 ps against 60 ps), whose parent net runs from a
+  BUFx12 at (50.0, 83.4) um to leaf buffers 30 to 100 um east; whether the
+  new placement or the tree stage's group alignment put it there is not
+  found. Its hold at FF is +5.7 ps, 2.3 ps under what the flow read on the
+  same path, so the 8 ps aim was missed. CI took 2,144 s on commit
+  1606ec0, over the 1,610 s of bbc95c1, because the global placer's
+  routability loop runs four times as long with the two strips (runs/024).
+- **Core clock spread.** The clk_core spread over every sink reads 94.8 ps
+  at SS in run 025 against 58.8 ps (118.5 ps in run 023), and the ingress
+  entries are clocked 72.6 ps after port_data at FF against 30 ps. The tree
+  builder balances the 49 clock gates without their subtrees, and each
+  ingress entry's 128 registers lie along the bank band under a subtree of
+  their own, which routing lengthens. Five tree-stage options were measured
+  (runs/024); the flow keeps the group alignment, the only one routed, and
+  copying the gates for each region of their registers read 58.3 ps at
+  placement but was not routed.
+- **Liberty views against flat timing.** The views' setup and hold arcs
+  read short of flat timing at every input (up to 43.2 ps at SS), because
+  `write_timing_model` leaves the 5% derates out of check arcs, and
+  `noc_in_ready` and `noc_out_valid` read late at FF (+66.0 and +10.7 ps),
+  because a view keeps one arc per edge. Every other output is within
+  10 ps, and the integration manual asks the top to time exactly those
+  ports flat. Release 1.0's views were written with `set_load`, so their
+  outputs read 9 to 40 ps long (runs/025).
 - The 28 SRAM supply pins have no `pg_pin` in the macros' Liberty, so the
   power netlist connects them by name only.
-- The clk_core latency spread, 368.9 to 487.3 ps at SS in the port clock
-  reports of runs 022 and 023, was not reduced; the port registers meet their skew
-  limit.
 - The planned feedthrough floorplan of runs 014 and 016 (pins spread down
   both edges, port strips, registers in pin order) halves the use of the
   edge tiles at global route but reads 16 ps worse setup there, and is kept
@@ -199,5 +233,11 @@ manual, which gives run 023's figures. Its verdict is `SIGNOFF PASS` with
 `final-checks: PASS`, and `signoff run --release` passed on the same build
 at commit 339e6fa, which adds only run 023's runs/signoff.csv (runs/023).
 Run 022 (commit e7d4dcf) had passed the same bars with hold met by 0.75 ps;
-run 023 replaces it for the hold margin at the top. The items above stay
-open; none of them is a sign-off item.
+run 023 replaces it for the hold margin at the top. Commit bbc95c1 stays
+buildable with `make signoff` from a clean clone of it.
+
+Release 1.1, with the NoC port registers at the pins, has not been made. Its
+candidate (run 025, commit 1606ec0) failed the sign-off on the clock slew at
+TT and missed the targets for the core clock's spread, the entries' clock
+against port_data's and the Liberty input arcs (Open items), so no `signoff
+run --release` was made on it and runs/signoff.csv keeps run 023's figures.

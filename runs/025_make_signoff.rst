@@ -31,12 +31,15 @@ The eight pins are registers of leaf ``clknet_leaf_45_clk_core_regs``, whose
 (``clknet_4_6__leaf_clk_core_regs``) runs from its BUFx12 at (50.0, 83.4) um
 to ten leaf buffers between x = 82 and 147 um. In run 023 the same net's
 driver stood among its loads at (139.8, 128.5) um, and the worst clock pin
-read 50.7 ps. The tree stage of run 025 differs from run 023's in the
-placement it starts from (the egress now lies along the south edge) and in
-the alignment, which bypasses CTS delay buffers (7 here) and hangs their loads
-on the net above; which of the two put the BUFx12 there was not found. The
-tree stage checks no clock slew against the sign-off's 60 ps, so the miss
-showed only at sign-off.
+read 50.7 ps. A tree stage without the group alignment (``CTS_ALIGN=0``),
+run afterwards on the same placement at 4 threads, built the same net, with
+the BUFx12 at (50.0, 83.4) um and its ten leaf buffers between x = 83 and
+147 um, so the alignment is not the cause. The leaf buffers stand at the
+medians of their registers, where the stage moves them after the tree, and
+the tree builder left their parent at the west end of the group on this
+placement. The tree stage checks no clock slew against the sign-off's 60 ps
+at TT, so the miss showed only at sign-off. Without the alignment, hold
+after the tree stage's repair read +2.3 ps against +6.4 ps.
 
 ============================== ================== ==================
 Sign-off figure                Run 023            Run 025

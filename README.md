@@ -180,9 +180,10 @@ a link to a cache folder.
   pin that serves it alone (1.8 um from its pin at the most, 167.9 um in
   run 023). The run failed the sign-off's clock slew at TT on one leaf
   (8 pins, worst 74.979 ps against 60 ps), whose parent net runs from a
-  BUFx12 at (50.0, 83.4) um to leaf buffers 30 to 100 um east; whether the
-  new placement or the tree stage's group alignment put it there is not
-  found. Its hold at FF is +5.7 ps, 2.3 ps under what the flow read on the
+  BUFx12 at (50.0, 83.4) um to leaf buffers 30 to 100 um east. The tree
+  stage without the group alignment builds the same net on that placement,
+  so the cause is where the tree builder left the parent against the leaf
+  buffers that the stage then moves to their registers (runs/025). Its hold at FF is +5.7 ps, 2.3 ps under what the flow read on the
   same path, so the 8 ps aim was missed. CI took 2,144 s on commit
   1606ec0, over the 1,610 s of bbc95c1, because the global placer's
   routability loop runs four times as long with the two strips (runs/024).

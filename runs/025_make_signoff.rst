@@ -15,6 +15,11 @@ The run does not sign off::
     SIGNOFF FAIL ksp_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
     final-checks: FAIL, missed: final_checks_SS final_checks_FF scan_flush
 
+With the four rows of signoff/pending that this record adds, ``signoff run``
+on the same build (04:00 to 04:25 UTC) reads::
+
+    SIGNOFF OPEN ksp_slice (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ``make views`` ended with ``read_views: PASS`` and ``vt_mix: PASS``, and its
 Liberty check failed at both corners. No ``signoff run --release`` was made,
 and runs/signoff.csv keeps run 023's figures, the record of release 1.0.

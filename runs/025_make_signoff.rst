@@ -195,7 +195,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 1606ec0 with an empty HOME passed in 2,144 s,
-run beside this one's placement and clock tree stages (1,610 s for bbc95c1).
+run beside this one's placement and clock tree stages, and on a clean clone
+of 1021eb3 (this record's scripts) in 1,765 s, beside a sign-off run for most
+of its time (1,610 s for bbc95c1).
 The placement stage takes 29 minutes here, against 20 in run 023 (runs/024).
 
 Not done

@@ -132,8 +132,9 @@ lock,design,bench,coverage,mutants` (coverage joined CI at the RTL freeze),
 the flow through placement with its checks, and `signoff run --early` on the
 placed database, side by side (`make -k -j6`); a part that fails stops only
 what depends on it, and `make ci` still fails at the end. A clean-clone run
-of `.ci/run` took about 1,610 s on commit bbc95c1 (runs/023) and 2,144 s on
-commit 1606ec0, beside a flow run at 8 threads (runs/025). `make signoff` builds the level from a clean build folder to
+of `.ci/run` took about 1,610 s on commit bbc95c1 (runs/023), and 2,144 s on
+commit 1606ec0 beside a flow run at 8 threads and 1,765 s on commit 1021eb3
+beside a sign-off run for most of its time (runs/025). `make signoff` builds the level from a clean build folder to
 GDS (`make ci-place cts route eco finish gds views`), runs `signoff run
 signoff/ksp_slice.toml` in both modes at every corner, and then the project's
 own checks (`make final-checks`): the scan flush through all 16 chains, the
@@ -184,8 +185,8 @@ a link to a cache folder.
   stage without the group alignment builds the same net on that placement,
   so the cause is where the tree builder left the parent against the leaf
   buffers that the stage then moves to their registers (runs/025). Its hold at FF is +5.7 ps, 2.3 ps under what the flow read on the
-  same path, so the 8 ps aim was missed. CI took 2,144 s on commit
-  1606ec0, over the 1,610 s of bbc95c1, because the global placer's
+  same path, so the 8 ps aim was missed. CI took 1,765 s on commit
+  1021eb3, over the 1,610 s of bbc95c1, because the global placer's
   routability loop runs four times as long with the two strips (runs/024).
 - **Core clock spread.** The clk_core spread over every sink reads 94.8 ps
   at SS in run 025 against 58.8 ps (118.5 ps in run 023), and the ingress

@@ -9,9 +9,15 @@ GDS_ALLOW_EMPTY := fake.*
 
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/scan.tcl $(BACK_END_TCL)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/scan.tcl scripts/check_clock_slew.tcl $(BACK_END_TCL)
 	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
 	@grep "^cts:" $(LOGS)/4_cts.log
+	@# the clock-pin slew at TT, which sign-off reads only on the routed block; a tree that misses it is not kept
+	@if CLOCK_DB=$@ $(OPENROAD) scripts/check_clock_slew.tcl > $(LOGS)/4_cts_clock_slew.log 2>&1; then \
+	    grep "^check_clock_slew:" $(LOGS)/4_cts_clock_slew.log; \
+	else \
+	    tail -n 5 $(LOGS)/4_cts_clock_slew.log; mv $@ $(BUILD)/4_cts_failed.odb; exit 1; \
+	fi
 
 route: $(BUILD)/5_route.odb
 

@@ -268,6 +268,129 @@ foreach {iterm root} $macro_clocks {
     puts [format "cts: %s clocked from %s, its leaf buffer %.1f um away" [$inst getName] [$parent getName] [microns $best_distance]]
 }
 
+# tree buffers over their loads
+# the tree builder places each buffer for where its loads stood before the leaf moves above, and legalizing pushes
+# a buffer that it placed over an SRAM to the SRAM's edge. In run 025 a BUFx12 at the west end of the bank band
+# drove ten leaf buffers 30 to 114 um east of it, whose inputs read up to 132 ps of slew at TT at sign-off. From the
+# leaves up, each tree buffer goes to the point whose farthest distance
+# to its loads and to the cell that drives it is least, outside the SRAMs, where that shortens the farthest by more
+# than cts_relocate_gain. The leaf buffers stay at their registers' median, and the fabric trunk and the macro
+# buffers where they were put. SRAMs that abut count as one.
+proc tree_buffers_in_order {root_nets} {
+    set order {}
+    set pending $root_nets
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                set output [[$inst findITerm Y] getNet]
+                lappend order $inst
+            } else {
+                continue
+            }
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+    }
+    return $order
+}
+
+proc outside_macros {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set step [dbu 1.0]
+        set moves [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] \
+            [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]]
+        set best ""
+        foreach move $moves {
+            lassign $move mx my
+            set distance [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $move
+                set best_distance $distance
+            }
+        }
+        return $best
+    }
+    return [list $x $y]
+}
+
+proc farthest {x y points} {
+    set far 0
+    foreach point $points {
+        lassign $point px py
+        set far [expr {max($far, abs($px - $x) + abs($py - $y))}]
+    }
+    return $far
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set merged 1
+while {$merged} {
+    set merged 0
+    for {set i 0} {$i < [llength $macro_boxes] && !$merged} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $macro_boxes]} {incr j} {
+            lassign [lindex $macro_boxes $i] ax0 ay0 ax1 ay1
+            lassign [lindex $macro_boxes $j] bx0 by0 bx1 by1
+            if {$ax0 > $bx1 || $bx0 > $ax1 || $ay0 > $by1 || $by0 > $ay1} continue
+            set union [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+            set macro_boxes [lreplace [lreplace $macro_boxes $j $j] $i $i $union]
+            set merged 1
+            break
+        }
+    }
+}
+set root_nets [lmap port {clk_core clk_fab clk_ring} {[$block findBTerm $port] getNet}]
+set relocated 0
+set relocated_gain 0.0
+foreach buffer [lreverse [tree_buffers_in_order $root_nets]] {
+    if {[regexp {^clkbuf_(clk_fab_|macro_)} [$buffer getName]]} continue
+    set input [[$buffer findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set output [[$buffer findITerm Y] getNet]
+    set points [list [lrange [$driver getAvgXY] 1 2]]
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            set loads 0
+            break
+        }
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+        incr loads
+    }
+    if {!$loads} continue
+    set us [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+    set vs [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+    set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2.0}]
+    set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2.0}]
+    lassign [outside_macros [expr {round(($u + $v) / 2.0)}] [expr {round(($u - $v) / 2.0)}] $macro_boxes] x y
+    lassign [[$buffer findITerm Y] getAvgXY] found now_x now_y
+    set gain [expr {[farthest $now_x $now_y $points] - [farthest $x $y $points]}]
+    if {$gain <= [dbu $cts_relocate_gain]} continue
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr relocated
+    set relocated_gain [expr {$relocated_gain + $gain}]
+}
+puts [format "cts: %d tree buffers moved over their loads, farthest load or driver %.0f um nearer in all" $relocated \
+    [microns [expr {round($relocated_gain)}]]]
+
 puts "cts: [adopt_new_cells] tree cells placed in their fence"
 global_connect
 detailed_placement
@@ -283,6 +406,86 @@ sta::redirect_file_end
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
+
+# leaves split where their registers stand in two places
+# the tree builder clusters registers up to cts_sink_cluster_diameter apart, and a cluster that spans SRAMs leaves
+# its far registers behind a long leaf wire: in run 025 a BUFx8 at the median of 20 registers stood 38 um, across
+# two SRAMs, from seven of them, which read 75 ps of clock slew at TT at sign-off against the specification's 60.
+# A leaf whose registers read more than cts_leaf_slew at SS on this estimate gets a second buffer of its master, fed
+# from the same net, for its registers beyond cts_leaf_reach, at their median; the first goes to the rest's median.
+proc median_point {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+proc place_at {inst point} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+set split 0
+set split_registers 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            set sinks {}
+            break
+        }
+        lappend sinks $iterm
+        set pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        require {$pin ne ""} "no timing pin for the clock pin of [[$iterm getInst] getName]"
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {![llength $sinks] || $worst <= $cts_leaf_slew} continue
+    set leaf [$driver getInst]
+    lassign [$driver getAvgXY] found x y
+    set near {}
+    set far {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        if {abs($sink_x - $x) + abs($sink_y - $y) > [dbu $cts_leaf_reach]} {
+            lappend far $iterm
+        } else {
+            lappend near $iterm
+        }
+    }
+    if {![llength $far] || ![llength $near]} continue
+    set index $split
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$index]
+    set output [odb::dbNet_create $block clknet_split_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    place_at $buffer [median_point $far]
+    place_at $leaf [median_point $near]
+    puts [format "cts: leaf %s split, %.1f ps at SS, %d of %d registers beyond %.0f um on a buffer of their own" \
+        [$net getName] $worst [llength $far] [llength $sinks] $cts_leaf_reach]
+    incr split
+    incr split_registers [llength $far]
+}
+puts "cts: $split leaves split, $split_registers registers on their new buffers, [adopt_new_cells] placed in their fence"
+if {$split} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # clk_core groups aligned
 # the tree builder balances the clock gates as macro sinks, without their subtrees, and the later moves of gates and

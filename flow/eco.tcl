@@ -203,11 +203,13 @@ proc delay_cell_pin {name} {
 sta::redirect_file_begin $reports/5_eco_hold_left.txt
 report_checks -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_delay_margin -format end -digits 2
 sta::redirect_file_end
+# each pin gets as many delay cells in series as its worst endpoint lacks of the margin, counted at the least
+# delay of one cell at FF: in run 025 one cell for each pin left a path 7.2 ps under hold at +5.7 ps at sign-off
 set hold_pins {}
 set endpoints 0
 set report [open $reports/5_eco_hold_left.txt]
 foreach line [split [read $report] \n] {
-    if {[regexp {^(\S+/(D|SI))\s} $line -> name]} {
+    if {[regexp {^(\S+/(D|SI))\s.*\s(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> name pin slack]} {
         incr endpoints
         set target [delay_cell_pin $name]
         if {$target ne $name} {
@@ -216,16 +218,23 @@ foreach line [split [read $report] \n] {
         } else {
             set room [get_property [sta::find_pin $name] slack_max]
         }
-        if {$room > $eco_delay_setup_room && $target ni $hold_pins} {
-            lappend hold_pins $target
+        set count [expr {int(ceil(($eco_delay_margin - $slack) / $eco_delay_cell_least))}]
+        if {$room > $eco_delay_setup_room + ($count - 1) * $eco_delay_cell_most} {
+            dict set hold_pins $target [expr {[dict exists $hold_pins $target] ? max($count, [dict get $hold_pins $target]) : $count}]
         }
+    } elseif {[regexp {^\S+/(D|SI)\s} $line]} {
+        puts "eco: FAIL unparsed hold line: $line"
+        exit 1
     }
 }
 close $report
 set stream [open $build/5_eco_hold_pins.txt w]
-puts $stream [join $hold_pins \n]
+dict for {target count} $hold_pins {
+    puts $stream [list $target $count]
+}
 close $stream
-puts "eco: $endpoints hold endpoints under $eco_delay_margin ps, [llength $hold_pins] pins for delay cells"
+puts "eco: $endpoints hold endpoints under $eco_delay_margin ps, [dict size $hold_pins] pins for\
+    [tcl::mathop::+ 0 {*}[dict values $hold_pins]] delay cells"
 
 sta::redirect_file_begin $reports/5_eco_after.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1

@@ -8,8 +8,14 @@ read_checkpoint $build/5_eco_swapped.odb $back_end_corners $func_sdc
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# each line names a pin and the number of delay cells to put in front of it
 set stream [open $build/5_eco_hold_pins.txt]
-set names [lsearch -all -inline -not [split [read $stream] \n] {}]
+set names {}
+foreach line [split [read $stream] \n] {
+    if {$line eq ""} continue
+    require {[llength $line] == 2 && [string is integer -strict [lindex $line 1]]} "unparsed line in 5_eco_hold_pins.txt: $line"
+    dict set names {*}$line
+}
 close $stream
 # drivers to take the next drive strength, for slew
 set stream [open $build/5_eco_resize.txt]
@@ -40,11 +46,11 @@ foreach inst [$block getInsts] {
 remember_placed
 global_route -start_incremental
 
-# one delay cell in front of each listed pin (an endpoint, or a buffer's input), beside it
+# the listed number of delay cells in series in front of each listed pin (an endpoint, or a buffer's input), beside it
 set master [[ord::get_db] findMaster $eco_delay_cell]
 require {$master ne "NULL"} "no $eco_delay_cell in the libraries"
 set index 0
-foreach name $names {
+dict for {name count} $names {
     regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
     # the timer's names carry bare brackets, the database's escaped ones
     set inst_name [string map {[ \\[ ] \\]} $inst_name]
@@ -53,16 +59,19 @@ foreach name $names {
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
     require {$net ne "NULL"} "$name is not connected"
-    set cell [odb::dbInst_create $block $master eco_hold_$index]
-    set output [odb::dbNet_create $block eco_hold_net_$index]
-    $iterm disconnect
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $output
-    $iterm connect $output
     lassign [$iterm getAvgXY] found x y
-    $cell setLocation [expr {round($x)}] [expr {round($y)}]
-    $cell setPlacementStatus PLACED
-    incr index
+    $iterm disconnect
+    for {set step 0} {$step < $count} {incr step} {
+        set cell [odb::dbInst_create $block $master eco_hold_$index]
+        set output [odb::dbNet_create $block eco_hold_net_$index]
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $output
+        $cell setLocation [expr {round($x)}] [expr {round($y)}]
+        $cell setPlacementStatus PLACED
+        set net $output
+        incr index
+    }
+    $iterm connect $net
 }
 set resized 0
 dict for {name master_name} $resize {

@@ -15,6 +15,18 @@ set fab_stages {west mid east}
 set fab_clock_buffer BUFx12_ASAP7_75t_L
 # the scan chains are reordered along the built tree, unless CTS_RESTITCH is 0
 set cts_restitch [expr {[info exists ::env(CTS_RESTITCH)] ? $::env(CTS_RESTITCH) : 1}]
+# a tree buffer moves over its loads where that shortens its farthest load or driver by more than this, in um
+set cts_relocate_gain 10.0
+# clock-pin slew at TT, in ps, as the specification limits it, and the factor that the tree stage's estimate is held
+# under it by (checked after the tree stage by scripts/check_clock_slew.tcl): routing raised run 025's worst clock
+# pin by 1.20, from 62.4 ps on the tree stage's estimate to 75.0 ps at sign-off
+set clock_slew_limit 60.0
+set clock_slew_route_factor 1.25
+# a leaf whose registers read more than this at SS on the tree stage's estimate is split, and its registers beyond
+# cts_leaf_reach um from its buffer get a buffer of their own: in run 026 the least ratio of SS to TT slew over the
+# clock pins above 30 ps at TT was 1.12, so this holds the TT estimate under the check's limit
+set cts_leaf_slew [expr {$clock_slew_limit / $clock_slew_route_factor * 1.12}]
+set cts_leaf_reach 20.0
 # a chain's first and last flop arrive within this percentage of their domain's mean clock arrival, taken at the
 # earliest corner (sign-off allows 5% of the period, 58.8 ps for clk_core; 5% of the mean is about 14 ps at FF)
 set cts_port_band_percent 5
@@ -75,9 +87,16 @@ set eco_resize 0
 # inside the block 4 to 6 ps worse than the block alone (the sign-off command's closing notes, section asap7 at
 # 20,000 cells and more), and run 022 signed off at +0.75 ps with 26 endpoints under 6 ps, all in the ingress pair
 # buffer (port_data into the entries). 2 ps more cover the change that routing the delay cells brings.
-set eco_delay_margin 8
+# Run 025 signed off at +5.7 ps with that margin, because each pin took one cell whatever it lacked: the stage now
+# puts cells in series by the least delay of one cell at FF (11.6 ps in the kit's table, at 5 ps of slew and
+# 0.36 fF), and each cell after the first needs its most delay at SS (about 50 ps at 20 ps of slew and 1.44 fF with
+# the wire) of setup room more. The margin is the specification's 8 ps at FF plus the 2 ps that routing the
+# cells brings.
+set eco_delay_margin 10
 set eco_delay_setup_room 80
 set eco_delay_cell HB1xp67_ASAP7_75t_R
+set eco_delay_cell_least 11.6
+set eco_delay_cell_most 50.0
 set eco_route_attempts 6
 
 # finish

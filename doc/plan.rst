@@ -863,6 +863,22 @@ sign-off run (run 008).
   legalization. The tree builder had left some up to 50 um away where the
   channels between the SRAMs are full, and their leaf wires then reached
   138 ps of clock slew at TT against 60 ps.
+* From the leaves up, each tree buffer above them then moves to the point
+  whose farthest distance to its loads and to its driver is least, outside
+  the SRAMs (abutting SRAMs counted as one), where that gains more than
+  10 um. The tree builder places them for where the leaf buffers stood
+  before those moves: in run 025 a BUFx12 stood 114 um from one of its ten
+  leaf buffers, whose inputs read up to 132 ps at TT (runs/026).
+* A leaf whose registers read over 53.8 ps at SS on the stage's estimate is
+  split: its registers beyond 20 um from the buffer get a buffer of the
+  same master, fed from the same net. The tree builder clusters registers up
+  to 40 um apart regardless of the SRAMs between them, and in run 025 seven
+  registers 38 um from their BUFx8, across two SRAMs, read 75.0 ps at TT at
+  sign-off, which failed it (runs/026).
+* After the tree stage, ``scripts/check_clock_slew.tcl`` reads every clock
+  pin at TT on the stage's estimate against 60 ps over 1.25 (routing raised
+  run 025's worst clock pin by 1.20 over that estimate), and a tree that
+  misses is not kept.
 * Hold is repaired at global route with 10 ps of margin. A margin of 25 ps,
   meant to cover the 11 ps by which extraction fell below the global-route
   estimate in run 007, found 10,698 endpoints below it once the leaf buffers
@@ -902,11 +918,15 @@ sign-off run (run 008).
 * On the routed block, the paths under 25 ps of setup slack at SS take LVT
   twins and the paths under 10 ps of hold at FF RVT twins, where setup has
   room. The stage then gives the RVT drivers of nets within 5% of the slew
-  limit their LVT twins, and places a delay cell wherever hold is still under
-  8 ps: a top that times the block flat reads hold inside a block 4 to 6 ps
-  worse than the block alone (the sign-off command's closing notes, section
-  asap7 at 20,000 cells and more), and routing the cells moves slack by up
-  to 2 ps. The cell goes in front of a buffer or inverter that drives the
+  limit their LVT twins, and places delay cells wherever hold is still under
+  10 ps, 8 ps for the top and 2 ps for routing them: a top that times the
+  block flat reads hold inside a block 4 to 6 ps worse than the block alone
+  (the sign-off command's closing notes, section asap7 at 20,000 cells and
+  more), and routing the cells moves slack by up to 2 ps. Each pin takes as
+  many cells in series as its worst endpoint lacks, at 11.6 ps a cell (the
+  least FF delay in the kit's table), and each cell after the first needs
+  50 ps more of setup room. With one cell a pin, run 025's worst hold path
+  went from -7.2 ps to +5.7 ps at sign-off (runs/026). The cell goes in front of a buffer or inverter that drives the
   endpoint, where that driver's input net feeds it alone, once for all the
   driver's sinks; the driver's own net then keeps its wires. With one cell
   at each endpoint instead, the 32-sink nets of the ingress pair buffer were

@@ -31,7 +31,12 @@ Every check passed but ``clocks``, which failed on the clock slew at TT::
 
     slew/func/TT 74.979 ps (at most 60), u_corner_turn.lane_data_10[20]$_DFF_P_/CLK; 8 of 14331 pins over
 
-The eight pins are registers of leaf ``clknet_leaf_45_clk_core_regs``, whose
+Correction (runs/026): the eight pins are registers of leaf
+``clknet_leaf_51_clk_core_regs``, whose BUFx8 stands at the median of 20
+registers, seven of them 38 um away across two SRAMs; the paragraph below
+named the wrong leaf, and its parent net, though misplaced, is not what
+failed. As first written: the eight pins are registers of leaf
+``clknet_leaf_45_clk_core_regs``, whose
 21 sinks lie within 12 x 8 um of their BUFx8. The net above it
 (``clknet_4_6__leaf_clk_core_regs``) runs from its BUFx12 at (50.0, 83.4) um
 to ten leaf buffers between x = 82 and 147 um. In run 023 the same net's

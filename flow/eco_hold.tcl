@@ -150,6 +150,7 @@ proc drc_nets {file} {
     return [dict keys $nets]
 }
 set violations -1
+set first_location {}
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     set route [list detailed_route -output_drc $reports/5_eco_hold_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1]
     if {![catch {tee -variable route_log $route} message]} {
@@ -157,8 +158,49 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
         if {$violations == 0 || $attempt == $eco_route_attempts} {
             break
         }
+        # a delay cell on a net that a violation names moves along its row, from where it was first placed, before
+        # the next attempt: on run 027's block one cell's output net and its neighbour's kept the same M2 short
+        # beside the cell through two attempts that took up both nets' wires, so the short came from where the
+        # cell stood
+        set named [drc_nets $reports/5_eco_hold_drc.rpt]
+        set moved {}
+        foreach name $named {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[regexp {^eco_hold_\d+$} [$inst getName]] && $inst ni $moved} {
+                    lappend moved $inst
+                }
+            }
+        }
+        global_route -start_incremental
+        set step 0
+        if {[llength $moved]} {
+            set step [expr {($attempt % 2 ? 1 : -1) * [dbu [expr {$eco_move_step * (($attempt + 1) / 2)}]]}]
+            foreach inst $moved {
+                if {![dict exists $first_location [$inst getName]]} {
+                    dict set first_location [$inst getName] [$inst getLocation]
+                }
+                lassign [dict get $first_location [$inst getName]] x y
+                $inst setLocation [expr {$x + $step}] $y
+                $inst setPlacementStatus PLACED
+            }
+            set held {}
+            foreach inst [$block getInsts] {
+                if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend held $inst
+                }
+            }
+            detailed_placement
+            foreach inst $held {
+                $inst setPlacementStatus PLACED
+            }
+            reroute_nets $moved
+        }
         set taken 0
-        foreach name [drc_nets $reports/5_eco_hold_drc.rpt] {
+        foreach name $named {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             set wire [$net getWire]
@@ -167,8 +209,10 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
                 incr taken
             }
         }
-        require {$taken > 0} "$violations router violations name no net to route again"
-        puts "eco_hold: attempt $attempt ended with $violations violations, $taken nets rerouted"
+        global_route -end_incremental -congestion_report_file $reports/5_eco_hold_congestion.rpt
+        require {$taken > 0 || [llength $moved]} "$violations router violations name no net to route again"
+        puts "eco_hold: attempt $attempt ended with $violations violations, $taken nets rerouted,\
+            [llength $moved] delay cells moved by [format %.2f [microns [expr {abs($step)}]]] um"
         continue
     }
     require {[regexp {Pin (\S+) does not have access point} $route_log -> pin]} "detailed route stopped: $message"

@@ -98,6 +98,9 @@ set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_delay_cell_least 11.6
 set eco_delay_cell_most 50.0
 set eco_route_attempts 6
+# a delay cell that a router violation names moves this far along its row, in um, on alternate sides and further
+# at each attempt
+set eco_move_step 1.08
 
 # finish
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

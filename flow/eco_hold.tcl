@@ -50,6 +50,9 @@ global_route -start_incremental
 set master [[ord::get_db] findMaster $eco_delay_cell]
 require {$master ne "NULL"} "no $eco_delay_cell in the libraries"
 set index 0
+set chains {}
+set chain_of {}
+set chain_cells {}
 dict for {name count} $names {
     regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
     # the timer's names carry bare brackets, the database's escaped ones
@@ -61,6 +64,7 @@ dict for {name count} $names {
     require {$net ne "NULL"} "$name is not connected"
     lassign [$iterm getAvgXY] found x y
     $iterm disconnect
+    dict set chains $name [list $iterm $net {}]
     for {set step 0} {$step < $count} {incr step} {
         set cell [odb::dbInst_create $block $master eco_hold_$index]
         set output [odb::dbNet_create $block eco_hold_net_$index]
@@ -68,6 +72,8 @@ dict for {name count} $names {
         [$cell findITerm Y] connect $output
         $cell setLocation [expr {round($x)}] [expr {round($y)}]
         $cell setPlacementStatus PLACED
+        dict set chain_of eco_hold_$index $name
+        dict lappend chain_cells $name $cell
         set net $output
         incr index
     }
@@ -151,6 +157,7 @@ proc drc_nets {file} {
 }
 set violations -1
 set first_location {}
+set dropped {}
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     set route [list detailed_route -output_drc $reports/5_eco_hold_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1]
     if {![catch {tee -variable route_log $route} message]} {
@@ -175,6 +182,39 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
             }
         }
         global_route -start_incremental
+        # a pin whose cells a violation still names after they were moved once gets its own net back without them,
+        # and keeps the hold it had: on run 027's block the same M2 short stood beside the pin's flop after the
+        # cell had moved 1.08 and 2.16 um, between the flop's scan input and the input pin above it in the next row
+        set dropped_now {}
+        set kept {}
+        foreach inst $moved {
+            set name [dict get $chain_of [$inst getName]]
+            if {[dict exists $first_location [$inst getName]]} {
+                if {$name ni $dropped_now} {
+                    lappend dropped_now $name
+                }
+            } else {
+                lappend kept [list $inst $name]
+            }
+        }
+        foreach name $dropped_now {
+            lassign [dict get $chains $name] iterm net
+            $iterm disconnect
+            foreach cell [dict get $chain_cells $name] {
+                set output [[$cell findITerm Y] getNet]
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $output
+            }
+            $iterm connect $net
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend dropped $name
+            puts "eco_hold: delay cells in front of $name taken out after attempt $attempt, the pin keeps its own net"
+        }
+        set moved [lmap pair $kept {expr {[lindex $pair 1] in $dropped_now ? [continue] : [lindex $pair 0]}}]
+        set named [lmap name $named {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}]
         set step 0
         if {[llength $moved]} {
             set step [expr {($attempt % 2 ? 1 : -1) * [dbu [expr {$eco_move_step * (($attempt + 1) / 2)}]]}]
@@ -210,7 +250,7 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
             }
         }
         global_route -end_incremental -congestion_report_file $reports/5_eco_hold_congestion.rpt
-        require {$taken > 0 || [llength $moved]} "$violations router violations name no net to route again"
+        require {$taken > 0 || [llength $moved] || [llength $dropped_now]} "$violations router violations name no net to route again"
         puts "eco_hold: attempt $attempt ended with $violations violations, $taken nets rerouted,\
             [llength $moved] delay cells moved by [format %.2f [microns [expr {abs($step)}]]] um"
         continue
@@ -230,4 +270,8 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
 check_antennas -report_file $reports/5_eco_hold_antennas.txt
 write_db $build/5_eco.odb
 # the block is passed on either way; sign-off's routing check judges what remains
-puts "eco_hold: $index delay cells and $resized resized drivers routed in $attempt attempt(s), $violations router violations remain"
+set stream [open $build/5_eco_hold_dropped.txt w]
+puts $stream [join $dropped \n]
+close $stream
+puts "eco_hold: [expr {$index - [tcl::mathop::+ 0 {*}[lmap name $dropped {llength [dict get $chain_cells $name]}]]}] delay cells and $resized\
+    resized drivers routed in $attempt attempt(s), [llength $dropped] pins without their cells, $violations router violations remain"

@@ -165,6 +165,10 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
         if {$violations == 0 || $attempt == $eco_route_attempts} {
             break
         }
+        # violations that stay after a pin's cells were taken out do not come from the cells
+        if {[llength $dropped]} {
+            break
+        }
         # a delay cell on a net that a violation names moves along its row, from where it was first placed, before
         # the next attempt: on run 027's block one cell's output net and its neighbour's kept the same M2 short
         # beside the cell through two attempts that took up both nets' wires, so the short came from where the
@@ -267,11 +271,19 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     puts "eco_hold: attempt $attempt stopped at $pin, net [$net getName] rerouted"
     require {$attempt < $eco_route_attempts} "detailed route still stops after $attempt attempts"
 }
-check_antennas -report_file $reports/5_eco_hold_antennas.txt
-write_db $build/5_eco.odb
-# the block is passed on either way; sign-off's routing check judges what remains
 set stream [open $build/5_eco_hold_dropped.txt w]
 puts $stream [join $dropped \n]
 close $stream
+# a patch that the router leaves with violations is not kept: the swapped block, whose wires stand as routed, is
+# passed on without delay cells, and its hold is what the swaps gave. On run 027's block the same five violations
+# stood through four attempts, the last after the only pin that they named had lost its cell.
+if {$violations != 0} {
+    file copy -force $build/5_eco_swapped.odb $build/5_eco.odb
+    puts "eco_hold: FALLBACK $violations router violations after $attempt attempt(s), the swapped block is passed on\
+        without delay cells and without the $resized resized drivers"
+    exit 0
+}
+check_antennas -report_file $reports/5_eco_hold_antennas.txt
+write_db $build/5_eco.odb
 puts "eco_hold: [expr {$index - [tcl::mathop::+ 0 {*}[lmap name $dropped {llength [dict get $chain_cells $name]}]]}] delay cells and $resized\
     resized drivers routed in $attempt attempt(s), [llength $dropped] pins without their cells, $violations router violations remain"

@@ -90,6 +90,10 @@ The inputs miss in both. Their setup and hold arcs leave out the derates of
 capture register's clock latency, while ``write_timing_model`` writes the
 check arcs without them, and a top's derate does not reach a check arc.
 
+Run 027, on the flow at the head of ``main``, read the same within 2.6 ps
+at every interface (NoC inputs -42.9 and -16.1 ps, ``noc_in_ready`` +68.6
+ps at FF), for the same causes.
+
 The top should therefore time the NoC, feedthrough and ring inputs and
 ``noc_in_ready`` and ``noc_out_valid`` flat, and with release 1.0 its outputs
 too, or add the figures of ``ksp_slice.model_check_SS.txt`` and ``_FF.txt``

@@ -926,7 +926,13 @@ sign-off run (run 008).
   many cells in series as its worst endpoint lacks, at 11.6 ps a cell (the
   least FF delay in the kit's table), and each cell after the first needs
   50 ps more of setup room. With one cell a pin, run 025's worst hold path
-  went from -7.2 ps to +5.7 ps at sign-off (runs/026). The cell goes in front of a buffer or inverter that drives the
+  went from -7.2 ps to +5.7 ps at sign-off (runs/026). A cell that a router
+  violation names moves along its row; if the violation stays, the pin gets
+  its own net back; and if violations stay after that, or after the last of
+  six attempts, the swapped block goes on without delay cells. On run 027's
+  block the router left the same five violations beside one flop's scan
+  input through four attempts, and the block went on without its three
+  cells, at +3.9 ps of hold (runs/027). The cell goes in front of a buffer or inverter that drives the
   endpoint, where that driver's input net feeds it alone, once for all the
   driver's sinks; the driver's own net then keeps its wires. With one cell
   at each endpoint instead, the 32-sink nets of the ingress pair buffer were

@@ -33,15 +33,23 @@ the block alone (the sign-off command's closing notes, section asap7 at
 20,000 cells and more). Timing through the macros rests on their
 typical-only views (Open items).
 
-The flow at the head of `main` is **not signed off**. It puts the NoC port
-registers in strips under their pins, aligns the core clock's gated groups
-after the tree and checks the Liberty views against flat timing (commit
-1606ec0). Its `make signoff` from a clean clone (run 025) ended in
-`SIGNOFF FAIL` on the clock slew at TT (8 pins, worst 74.979 ps against
-60 ps), with every other check of the sign-off command passing, and its own
-checks miss the new targets for the core clock's spread, the ingress entries'
-clock against port_data's and the Liberty input arcs. signoff/pending lists
-each with its figure and cause. Release 1.0 stays the released block.
+The flow at the head of `main` (commit f4b62e7) is **not signed off**. It
+puts the NoC port registers in strips under their pins, aligns the core clock's gated
+groups, moves the tree buffers over their loads and splits leaves whose
+registers stand in two places, and checks the clock-pin slew at TT after
+the tree stage. Run 027 built it from a clean clone of 6b6687c up to the
+routed block; its routed-block stage could not route three hold delay
+cells (the same five router violations through four attempts), and the
+block went on without them, as f4b62e7 now does. Its sign-off reads
+`SIGNOFF FAIL` on one check, `electrical`: two data pins over the slew
+limit at SS (335.3 ps against 320 ps, on one 79 um net from an OR3x1).
+The clock slew at TT that failed run 025 now passes (50.7 ps worst against
+60 ps), setup is met by 25.3 ps and hold by 3.9 ps, under the 8 ps
+that the flow aims at. The own checks miss the core clock's spread (77.8 ps
+against 58.8 ps at SS) and the ingress entries' clock against port_data's
+(60.8 ps against 30 ps at FF), and the Liberty check misses at the inputs
+and two handshake outputs. signoff/pending lists each with its figure and
+cause. Release 1.0 stays the released block.
 
 ## RTL freeze
 
@@ -64,14 +72,15 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 Figures of runs/023 come from the sign-off command and the project's own
 checks on the block that the flow of commit bbc95c1 built (release 1.0). The
 last four rows are targets of the flow at the head of `main`, measured in
-run 025 on commit 1606ec0, which is not signed off. Timing through the
+run 027 (commit f4b62e7, resumed from a clean clone of 6b6687c at the
+routed-block stage), which is not signed off. Timing through the
 14 macros rests on their typical-only views with a 10% derate, so slack and
 power are estimates there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS | 1.176 ns, WNS >= 0 | +31.6 ps (sign-off, every mode and corner; estimate through the macros) | runs/023, bbc95c1 |
-| Hold at FF | WNS >= 0 | +8.5 ps (sign-off, both modes; 0.8 ps in runs/022) | runs/023, bbc95c1 |
+| Hold at FF | WNS >= 0 | +8.5 ps (sign-off, both modes; 0.8 ps in runs/022, 3.9 ps in runs/027) | runs/023, bbc95c1 |
 | Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | runs/023, bbc95c1 |
 | Reference model budget | at most 104 | 99.11 cycles per pencil, worst 18 conflict cycles per y round | model/report.txt |
 | Placed instances | about 50,000 | 89,966 cells at sign-off (85,758 at synthesis), breakdown in the plan's Size section | runs/023, bbc95c1 |
@@ -84,18 +93,18 @@ power are estimates there.
 | Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | runs/023, bbc95c1 |
 | Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors | runs/023, bbc95c1 |
 | Static IR drop | 3% per rail | 1.94% VDD, 1.88% VSS at 100.29 mW (estimate: macro power from Liberty) | runs/023, bbc95c1 |
-| Clock slew at TT | 60 ps | 50.7 ps worst (74.979 ps, 8 pins over, in runs/025 at 1606ec0) | runs/023, bbc95c1 |
-| Data slew at SS | 320 ps | 0 pins over, worst 301 ps (4 pins over, worst 338 ps, in runs/021) | runs/023, bbc95c1 |
+| Clock slew at TT | 60 ps | 50.7 ps worst (74.979 ps, 8 pins over, in runs/025; 50.7 ps in runs/027) | runs/023, bbc95c1 |
+| Data slew at SS | 320 ps | 0 pins over, worst 301 ps (4 pins over, worst 338 ps, in runs/021; 2 over, worst 335.3 ps, in runs/027) | runs/023, bbc95c1 |
 | Port clock skew | 5% of the period (58.8 ps for clk_core) | 19.9 ps for clk_core at SS, 0 of 317 port registers over | runs/023, bbc95c1 |
 | DRC, LVS | clean | clean | runs/023, bbc95c1 |
 | Routing | clean | clean (1 M2 spacing violation beside an SRAM in runs/021) | runs/023, bbc95c1 |
 | Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | runs/023, bbc95c1 |
 | Four-state reset | no control output X | no control output X after reset | runs/023, bbc95c1 |
 | Hold cells | as few as the tree allows | 1,966, 20 of them on the routed block (7,873 in run 015, before the restitch) | runs/023, bbc95c1 |
-| NoC pins (floorplan) | output drivers and input loads within 20 um of their pins, port registers within 30 um | 1.8, 3.2 and 3.1 um on the final block (167.9, 1.9 and 169.3 um in run 023) | runs/025, 1606ec0 |
-| clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 94.8 ps, missed (118.5 ps in run 023) | runs/025, 1606ec0 |
-| Ingress entries after port_data at FF | 30 ps | 72.6 ps, missed (65.8 ps in run 023) | runs/025, 1606ec0 |
-| Liberty arcs against flat timing | 10 ps at every interface | outputs within 9.7 ps but `noc_in_ready` and `noc_out_valid` at FF (+66.0, +10.7 ps); inputs missed by up to 43.2 ps at SS | runs/025, 1606ec0 |
+| NoC pins (floorplan) | output drivers and input loads within 20 um of their pins, port registers within 30 um | 1.8, 3.2 and 3.1 um on the final block (167.9, 1.9 and 169.3 um in run 023) | runs/027, f4b62e7 |
+| clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 77.8 ps, missed (94.8 ps in run 025, 118.5 ps in run 023) | runs/027, f4b62e7 |
+| Ingress entries after port_data at FF | 30 ps | 60.8 ps, missed (72.6 ps in run 025, 65.8 ps in run 023) | runs/027, f4b62e7 |
+| Liberty arcs against flat timing | 10 ps at every interface | outputs within 9.0 ps but `noc_in_ready` and `noc_out_valid` at FF (+68.6, +10.7 ps); inputs missed by up to 42.9 ps at SS | runs/027, f4b62e7 |
 
 ## Layout of the repository
 
@@ -145,7 +154,9 @@ minutes in run 023, 24 minutes of which routed 20 hold delay cells on the
 routed block; `SIGNOFF_FLAGS=--record`
 passes `--record` to the sign-off command, which CI cannot do. The own checks all run,
 and `make final-checks` fails at the end with the list of those that missed.
-`make views` writes the hand-off views (GDS, abstract LEF, netlists, the SDC
+The tree stage ends with `scripts/check_clock_slew.tcl`, which reads every
+clock pin at TT on the stage's estimate against 60 ps over 1.25 and keeps no
+tree that misses (runs/026). `make views` writes the hand-off views (GDS, abstract LEF, netlists, the SDC
 of each mode, and Liberty and SPEF at SS and FF, each corner in a session of
 its own) and the RVT/LVT mix and port clock reports to
 build/ksp_slice/views, and reads each view back with a tool other than the
@@ -176,35 +187,43 @@ a link to a cache folder.
   the route stage keeps M2 and M3 0.1 um off every macro (runs/022). Neither
   fix was tried on more than this one run, and the route's clean result on
   one run does not show that the spacing miss beside a bank cannot recur.
-- **Flow at the head of `main` (run 025).** The NoC port registers now
-  stand in strips under their pins, and each NoC pin has a buffer at the
-  pin that serves it alone (1.8 um from its pin at the most, 167.9 um in
-  run 023). The run failed the sign-off's clock slew at TT on one leaf
-  (8 pins, worst 74.979 ps against 60 ps), whose parent net runs from a
-  BUFx12 at (50.0, 83.4) um to leaf buffers 30 to 100 um east. The tree
-  stage without the group alignment builds the same net on that placement,
-  so the cause is where the tree builder left the parent against the leaf
-  buffers that the stage then moves to their registers (runs/025). Its hold at FF is +5.7 ps, 2.3 ps under what the flow read on the
-  same path, so the 8 ps aim was missed. CI took 1,765 s on commit
-  1021eb3, over the 1,610 s of bbc95c1, because the global placer's
-  routability loop runs four times as long with the two strips (runs/024).
-- **Core clock spread.** The clk_core spread over every sink reads 94.8 ps
-  at SS in run 025 against 58.8 ps (118.5 ps in run 023), and the ingress
-  entries are clocked 72.6 ps after port_data at FF against 30 ps. The tree
-  builder balances the 49 clock gates without their subtrees, and each
-  ingress entry's 128 registers lie along the bank band under a subtree of
-  their own, which routing lengthens. Five tree-stage options were measured
-  (runs/024); the flow keeps the group alignment, the only one routed, and
-  copying the gates for each region of their registers read 58.3 ps at
-  placement but was not routed.
+- **Flow at the head of `main` (runs 025 to 027).** The NoC port
+  registers stand in strips under their pins, and each NoC pin has a buffer
+  at the pin that serves it alone (1.8 um from its pin at the most, 167.9 um
+  in run 023). Run 025 failed the clock slew at TT on one leaf whose BUFx8
+  stood 38 um, across two SRAMs, from seven of its registers (runs/026
+  corrects run 025's record, which named another leaf). The tree stage now
+  splits such leaves, moves the tree buffers above the leaves over their
+  loads, and checks every clock pin at TT after the stage; run 027 passes
+  the sign-off's clock slew (50.7 ps). Its routed-block stage could not
+  route three hold delay cells: the router left the same five violations
+  beside one flop's scan input through four attempts, the last with that
+  pin's cell taken out, so the block went on without the cells (commit
+  f4b62e7), and hold is +3.9 ps against the 8 ps aim. On run 025's
+  routed block the same stage with cells by need read +10.0 ps (runs/026).
+  Run 027 also left two data pins over the slew limit at SS (335.3 ps), on
+  a 79 um net from an OR3x1 that the routed-block stage could only swap to
+  LVT, since resizing there stays off (runs/018). CI took 1,654 s on
+  commit e05573c, over the 1,610 s of bbc95c1, because the global placer's
+  routability loop runs longer with the two strips (runs/024).
+- **Core clock spread.** The clk_core spread over every sink reads 77.8 ps
+  at SS in run 027 against 58.8 ps (94.8 ps in run 025, 118.5 ps in run
+  023), and the ingress entries are clocked 60.8 ps after port_data at FF
+  against 30 ps. Each ingress entry's 128 registers lie along the bank band
+  under a subtree of their own and spread 30 to 45 ps there, and the gated
+  groups' means stand within one pad step of 25 ps. Three approaches were
+  tried: the group alignment (routed in run 025), tree buffers over their
+  loads with split leaves (routed in run 027), and copies of the gates for
+  each region of their registers (58.3 ps at placement, not routed;
+  runs/024). The flow keeps the first two.
 - **Liberty views against flat timing.** The views' setup and hold arcs
-  read short of flat timing at every input (up to 43.2 ps at SS), because
-  `write_timing_model` leaves the 5% derates out of check arcs, and
-  `noc_in_ready` and `noc_out_valid` read late at FF (+66.0 and +10.7 ps),
-  because a view keeps one arc per edge. Every other output is within
-  10 ps, and the integration manual asks the top to time exactly those
-  ports flat. Release 1.0's views were written with `set_load`, so their
-  outputs read 9 to 40 ps long (runs/025).
+  read short of flat timing at every input (up to 42.9 ps at SS in run
+  027), because `write_timing_model` leaves the 5% derates out of check
+  arcs, and `noc_in_ready` and `noc_out_valid` read late at FF (+68.6 and
+  +10.7 ps), because a view keeps one arc per edge. Every other output is
+  within 10 ps, and the integration manual asks the top to time exactly
+  those ports flat. Release 1.0's views were written with `set_load`, so
+  their outputs read 9 to 40 ps long (runs/025).
 - The 28 SRAM supply pins have no `pg_pin` in the macros' Liberty, so the
   power netlist connects them by name only.
 - The planned feedthrough floorplan of runs 014 and 016 (pins spread down
@@ -239,7 +258,10 @@ run 023 replaces it for the hold margin at the top. Commit bbc95c1 stays
 buildable with `make signoff` from a clean clone of it.
 
 Release 1.1, with the NoC port registers at the pins, has not been made. Its
-candidate (run 025, commit 1606ec0) failed the sign-off on the clock slew at
-TT and missed the targets for the core clock's spread, the entries' clock
-against port_data's and the Liberty input arcs (Open items), so no `signoff
-run --release` was made on it and runs/signoff.csv keeps run 023's figures.
+candidates failed the sign-off: run 025 (commit 1606ec0) on the clock slew
+at TT, and run 027 (the flow of f4b62e7, resumed at the routed-block stage
+from a clean clone of 6b6687c) on two data pins' slew at SS, with hold at
++3.9 ps, under the 8 ps aim, and the targets for the core clock's spread,
+the entries' clock against port_data's and the Liberty input arcs missed
+(Open items). No `signoff run --release` was made on either, and
+runs/signoff.csv keeps run 023's figures.

@@ -226,9 +226,9 @@ CI
 --
 
 CI of commit e05573c (the last commit of run 025's records) passed in
-1,654 s. The commits of runs 026 and 027 change the tree stage, the
-routed-block stage and docs, none of which ``make ci`` runs; no local
-``.ci/run`` was made on them in this session.
+1,654 s. ``.ci/run`` on a clean clone of a0bf166 (this record's first
+commit) with an empty HOME passed in 1,886 s, with the machine otherwise
+idle, from 11:47 to 12:19 UTC.
 
 Open after this run
 -------------------

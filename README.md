@@ -204,7 +204,8 @@ a link to a cache folder.
   Run 027 also left two data pins over the slew limit at SS (335.3 ps), on
   a 79 um net from an OR3x1 that the routed-block stage could only swap to
   LVT, since resizing there stays off (runs/018). CI took 1,654 s on
-  commit e05573c, over the 1,610 s of bbc95c1, because the global placer's
+  commit e05573c and a local `.ci/run` 1,886 s on a0bf166 (runs/027), over
+  the 1,610 s of bbc95c1, because the global placer's
   routability loop runs longer with the two strips (runs/024).
 - **Core clock spread.** The clk_core spread over every sink reads 77.8 ps
   at SS in run 027 against 58.8 ps (94.8 ps in run 025, 118.5 ps in run

@@ -33,6 +33,10 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_hold.tcl $(BACK_E
 	@grep "^eco:" $(LOGS)/5_eco.log
 	$(call run,$(OPENROAD) flow/eco_hold.tcl,5_eco_hold)
 	@grep "^eco_hold:" $(LOGS)/5_eco_hold.log
+	@# a patch that was not kept leaves the resized drivers to a route of their own
+	@if grep -q "^eco_hold: FALLBACK" $(LOGS)/5_eco_hold.log && [ -s $(BUILD)/5_eco_resize.txt ]; then \
+	    $(call run,ECO_HOLD_CELLS=0 $(OPENROAD) flow/eco_hold.tcl,5_eco_resize) && grep "^eco_hold:" $(LOGS)/5_eco_resize.log; \
+	fi
 
 finish: $(BUILD)/6_final.odb
 

@@ -26,7 +26,10 @@ foreach line [split [read $stream] \n] {
     }
 }
 close $stream
-if {!$eco_delay_cells} {
+# ECO_HOLD_CELLS=0 routes the resized drivers alone, after a patch with delay cells was not kept
+set delay_cells [expr {$eco_delay_cells && (![info exists ::env(ECO_HOLD_CELLS)] || $::env(ECO_HOLD_CELLS))}]
+set stage [expr {$delay_cells ? "5_eco_hold" : "5_eco_resize"}]
+if {!$delay_cells} {
     set names {}
 }
 if {!$eco_delay_cells || !$eco_resize} {
@@ -134,7 +137,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco_hold: [llength $touched] cells new or moved, [reroute_nets $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/5_eco_hold_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # the router can stop on a pin without an access point on a net that the change did not touch (DRT-1231);
 # that net's wires are taken up too and the route is run again. A route that ends with violations is run again
@@ -159,9 +162,9 @@ set violations -1
 set first_location {}
 set dropped {}
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-    set route [list detailed_route -output_drc $reports/5_eco_hold_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1]
+    set route [list detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1]
     if {![catch {tee -variable route_log $route} message]} {
-        set violations [drc_count $reports/5_eco_hold_drc.rpt]
+        set violations [drc_count $reports/${stage}_drc.rpt]
         if {$violations == 0 || $attempt == $eco_route_attempts} {
             break
         }
@@ -173,7 +176,7 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
         # the next attempt: on run 027's block one cell's output net and its neighbour's kept the same M2 short
         # beside the cell through two attempts that took up both nets' wires, so the short came from where the
         # cell stood
-        set named [drc_nets $reports/5_eco_hold_drc.rpt]
+        set named [drc_nets $reports/${stage}_drc.rpt]
         set moved {}
         foreach name $named {
             set net [$block findNet $name]
@@ -253,7 +256,7 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
                 incr taken
             }
         }
-        global_route -end_incremental -congestion_report_file $reports/5_eco_hold_congestion.rpt
+        global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
         require {$taken > 0 || [llength $moved] || [llength $dropped_now]} "$violations router violations name no net to route again"
         puts "eco_hold: attempt $attempt ended with $violations violations, $taken nets rerouted,\
             [llength $moved] delay cells moved by [format %.2f [microns [expr {abs($step)}]]] um"
@@ -283,7 +286,7 @@ if {$violations != 0} {
         without delay cells and without the $resized resized drivers"
     exit 0
 }
-check_antennas -report_file $reports/5_eco_hold_antennas.txt
+check_antennas -report_file $reports/${stage}_antennas.txt
 write_db $build/5_eco.odb
 puts "eco_hold: [expr {$index - [tcl::mathop::+ 0 {*}[lmap name $dropped {llength [dict get $chain_cells $name]}]]}] delay cells and $resized\
     resized drivers routed in $attempt attempt(s), [llength $dropped] pins without their cells, $violations router violations remain"

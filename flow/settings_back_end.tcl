@@ -75,11 +75,12 @@ set eco_setup_margin 25
 set eco_slew_limit 320
 set eco_slew_margin 5
 set eco_slew_hold_room 15
-# delay cells and resized drivers on the routed block. Delay cells alone routed clean on run 015's block
-# (runs/017); with four drivers resized the router stood at 44 shorts in three attempts on run 018's block
-# (runs/018), so the delay cells are on and the resizing is off: slew is repaired before routing instead (runs/020)
+# delay cells and resized drivers on the routed block. With four drivers resized the router stood at 44 shorts in
+# three attempts on run 018's block (runs/018), and slew is repaired before routing (runs/020), but in run 027 one
+# lvt OR3x1 drove a 79 um net at 335 ps. Resizing is on for such drivers, and when the patch with the delay cells is
+# not kept, the resized drivers get a route of their own (runs/029).
 set eco_delay_cells 1
-set eco_resize 0
+set eco_resize 1
 # delay cells go only where hold is still missed after the swaps: the stage reads the extraction and the
 # reference registers as sign-off does, and each routing of the block's patch risks the router's violations
 # (runs/020: 16 left after three attempts for 7 cells on run 020's block).

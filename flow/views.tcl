@@ -75,6 +75,93 @@ set ::clock_tree_built 1
 read_libraries $corner
 read_spef $build/6_final_$corner.spef
 read_sdc $timing_sdc
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $build/7_views_$corner.raw.lib
+
+# derate shares of the check arcs
+# write_timing_model leaves set_timing_derate out of every arc (OpenROAD issue 4359). A top derates the block's delay
+# arcs itself, but never its setup and hold values, so each input's checks take the share that the derates give the
+# input's worst path: the data path's late or early share and the capture clock's opposite one. Without it the SS
+# setup arcs read up to 42.9 ps short of flat timing in run 027.
+proc clock_pin {endpoint} {
+    if {[$endpoint is_top_level_port]} {
+        return ""
+    }
+    foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+        if {[get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+proc path_delays {port side edge endpoint} {
+    set path_end [lindex [find_timing_paths -from $port -${edge}_to $endpoint -path_delay $side -sort_by_slack] 0]
+    if {$path_end eq ""} {
+        return {}
+    }
+    set points [get_property $path_end points]
+    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set clock [get_property [clock_pin $endpoint] arrival_[expr {$side eq "max" ? "min" : "max"}]_rise]
+    return [list $data $clock]
+}
+set derated {}
+foreach port [all_inputs -no_clocks] {
+    foreach side {max min} {
+        set path_end [lindex [find_timing_paths -from $port -path_delay $side -sort_by_slack] 0]
+        if {$path_end eq ""} continue
+        set endpoint [get_property $path_end endpoint]
+        if {[clock_pin $endpoint] eq ""} continue
+        foreach edge {rise fall} {
+            set delays [path_delays $port $side $edge $endpoint]
+            if {[llength $delays]} {
+                dict set derated $port $side,$edge [list $endpoint {*}$delays]
+            }
+        }
+    }
+}
+unset_timing_derate
+set shares {}
+dict for {port paths} $derated {
+    dict for {key delays} $paths {
+        lassign [split $key ,] side edge
+        lassign $delays endpoint data clock
+        set plain [path_delays $port $side $edge $endpoint]
+        require {[llength $plain]} "no $side path from [get_full_name $port] to [get_full_name $endpoint] without derates"
+        lassign $plain plain_data plain_clock
+        set share [expr {$side eq "max" ? ($data - $plain_data) + ($plain_clock - $clock) : ($clock - $plain_clock) + ($plain_data - $data)}]
+        dict set shares [get_full_name $port] [expr {$side eq "max" ? "setup" : "hold"}] $edge $share
+    }
+}
+
+# each setup and hold value of a pin raised by its share
+set source [open $build/7_views_$corner.raw.lib]
+set sink [open $views/${design}_$corner.lib w]
+set pin ""
+set check ""
+set edge ""
+set raised 0
+set largest 0.0
+foreach line [split [read $source] \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set check ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set check ""
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_(rising|falling);} $line -> check]} {
+        if {[dict exists $shares $pin $check]} {
+            incr raised
+        }
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+    } elseif {$check ne "" && [dict exists $shares $pin $check] && [regexp {values\(} $line]} {
+        require {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} "unparsed check table of $pin: $line"
+        require {[dict exists $shares $pin $check $edge]} "no $edge $check share for $pin"
+        set share [dict get $shares $pin $check $edge]
+        set largest [expr {max($largest, $share)}]
+        set line $head[join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $share}]}] ,]$tail
+    }
+    puts $sink $line
+}
+close $source
+close $sink
+file delete $build/7_views_$corner.raw.lib
+puts "views: $corner check arcs of [dict size $shares] inputs raised by their derate share, $raised arcs, largest [format %.1f $largest] ps"
 file copy -force $build/6_final_$corner.spef $views/${design}_$corner.spef
 puts "views: $corner liberty and spef in $views"

@@ -18,7 +18,7 @@ DESIGN_TOP = $(call design_field,top)
 # run a stage into its log, and show the end of the log when it fails
 run = mkdir -p $(LOGS) $(BUILD)/reports && ($(1)) > $(LOGS)/$(2).log 2>&1 || (tail -n 30 $(LOGS)/$(2).log; exit 1)
 
-.PHONY: kit synth floorplan pdn place image ci-place check-floorplan check-noc check-vt check-logs early clean-build
+.PHONY: kit synth floorplan pdn place image ci-place check-pdn check-floorplan check-noc check-vt check-logs early clean-build
 
 kit: $(KIT)
 
@@ -61,6 +61,10 @@ check-vt: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_vt.py $(BUILD)/1_synth.v
 	$(PYTHON) scripts/check_vt.py $(BUILD)/3_place.v $(BUILD)/3_place.def
 
+check-pdn: $(BUILD)/2_pdn.odb
+	$(call run,$(OPENROAD) scripts/check_pdn.tcl,check_pdn)
+	@grep "^check_pdn:" $(LOGS)/check_pdn.log
+
 check-floorplan: $(BUILD)/3_place.odb
 	$(call run,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
 	@grep "^check_floorplan:" $(LOGS)/check_floorplan.log
@@ -75,7 +79,7 @@ check-logs: $(BUILD)/3_place.odb
 	    echo "constraints name objects that do not exist"; exit 1; fi
 	@echo "check-logs: every constraint matched"
 
-ci-place: kit synth floorplan pdn place check-logs check-vt check-floorplan check-noc
+ci-place: kit synth floorplan pdn check-pdn place check-logs check-vt check-floorplan check-noc
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/ksp_slice.toml --early $(BUILD)/3_place.odb

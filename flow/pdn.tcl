@@ -52,11 +52,6 @@ add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 
-# every supply pin on the grid
-# the grid has no block pins, because the chip feeds it at the points written below
-foreach net {VDD VSS} {
-    check_power_grid -net $net -dont_require_terminals
-}
 check_supplies
 
 # feed points on the M9 straps, on a checkerboard alternating VDD and VSS

@@ -79,25 +79,40 @@ At SS a setup arc is compared at the inputs and the latest clock to output at
 the outputs, and at FF a hold arc and the earliest clock to output. Release
 1.0's outputs read long by the 4 fF counted twice, and its NoC outputs also
 by the wire from buffers up to 168 um inside the block to the pins. In run
-025 every NoC pin is driven by a buffer at the pin, and every output is
-within 10 ps except ``noc_in_ready`` (+66.0 ps at FF) and ``noc_out_valid``
-(+10.7 ps at FF; the NoC data outputs read up to +9.7 ps). Each is the AND
-of a register and the synchronized reset, and the view keeps one arc for
-each edge, from the later of the two paths.
+025 every NoC pin is driven by a buffer at the pin.
 
-The inputs miss in both. Their setup and hold arcs leave out the derates of
-5% on cells and nets: flat timing adds 5% of the data path and of the
-capture register's clock latency, while ``write_timing_model`` writes the
-check arcs without them, and a top's derate does not reach a check arc.
+``write_timing_model`` leaves the derates of 5% on cells and nets out of
+every arc. A top derates the block's delay arcs itself, so clock to output
+matches, but it never derates a setup or hold value, while flat timing adds
+5% of the data path and of the capture register's clock latency to each.
+The views of the flow at the head of ``main`` therefore raise each input's
+setup and hold tables by that share, read on the input's worst path with the
+derates and again without them, for each data edge (up to 43.0 ps at SS and
+25.7 ps at FF). Run 030, a clean build of the flow at the head of
+``main``, reads:
 
-Run 027, on the flow at the head of ``main``, read the same within 2.6 ps
-at every interface (NoC inputs -42.9 and -16.1 ps, ``noc_in_ready`` +68.6
-ps at FF), for the same causes.
+============= ============== ==============
+Interface     SS             FF
+============= ============== ==============
+NoC inputs    -0.6           +1.0
+NoC outputs   -0.3           +68.3
+ft inputs     +0.0           +0.0
+ft outputs    -1.0           +5.0
+ring inputs   -1.5           +0.6
+ring outputs  -1.2           +6.1
+============= ============== ==============
 
-The top should therefore time the NoC, feedthrough and ring inputs and
-``noc_in_ready`` and ``noc_out_valid`` flat, and with release 1.0 its outputs
-too, or add the figures of ``ksp_slice.model_check_SS.txt`` and ``_FF.txt``
-(one row for each port) to the views.
+Two outputs still miss at FF: ``noc_in_ready`` by +68.3 ps and
+``noc_out_valid`` by +10.6 ps. Each is the AND of a register and the
+synchronized reset, and the view keeps one arc for each clock edge, from the
+later of the two register paths (for ``noc_in_ready``, the reset
+synchronizer's, 68.3 ps after the other). The
+view's arc of each is therefore later than the earliest path, which hides a
+hold miss at a top. The top should time ``noc_in_ready`` and
+``noc_out_valid`` flat, or take their earliest clock to output at FF from
+``ksp_slice.model_check_FF.txt`` (308.0 and 303.0 ps in run 030, against
+376.2 and 313.7 ps in the view). With release 1.0's views, every input and
+output should be timed flat.
 
 Abstract
 --------

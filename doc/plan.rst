@@ -937,5 +937,12 @@ sign-off run (run 008).
   driver's sinks; the driver's own net then keeps its wires. With one cell
   at each endpoint instead, the 32-sink nets of the ingress pair buffer were
   routed anew, and two of their other sinks then missed hold by up to
-  0.72 ps (run 023). Resizing on the routed block stays off, since it left
-  the router at 44 shorts (run 018).
+  0.72 ps (run 023).
+* A driver that is already LVT and still drives a net within 5% of the slew
+  limit takes the least larger drive of its function and flavour in the
+  libraries (BUFx5 to BUFx6f, OR3x1 to OR3x2) in the same patch as the
+  delay cells. Taking the size plus one, the stage found no BUFx6 in run 030
+  and left two BUFx5 nets at up to 327.8 ps (runs/030). When that patch is not kept, the resized drivers are routed
+  into the swapped block alone. Four resized drivers left the router at 44
+  shorts on run 018's block, so resizing had been off, and in run 027 one
+  LVT OR3x1 on a 79 um net then read 335.3 ps at SS, which failed sign-off.

@@ -142,6 +142,31 @@ report_check_types -max_slew -violators
 sta::redirect_file_end
 # drivers that are lvt already take the next drive strength in the delay-cell stage, which routes their nets again;
 # macro pins and ports are held to their own limits, not the tightened one, and are left out
+# The next drive is the least larger one of the same function and flavour in the libraries, since the kit's sizes
+# skip numbers and some carry a suffix: in run 030 two BUFx5 nets stood over the limit, and BUFx6 does not exist.
+proc next_drive {master} {
+    global place_dont_use
+    if {![regexp {^(.*x)(\d+)([a-z]*)(_ASAP7_75t_[LR])$} $master -> stem size suffix flavour]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib_cell [get_lib_cells -quiet */${stem}*$flavour] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${stem}(\\d+)(\[a-z\]*)${flavour}\$" $name -> other_size other_suffix] || $other_size <= $size} continue
+        set usable 1
+        foreach pattern $place_dont_use {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable && ($best eq "" || $other_size < $best_size || ($other_size == $best_size && $other_suffix eq ""))} {
+            set best $name
+            set best_size $other_size
+        }
+    }
+    return $best
+}
 set resize {}
 set report [open $reports/5_eco_slew.txt]
 foreach line [split [read $report] \n] {
@@ -153,9 +178,8 @@ foreach line [split [read $report] \n] {
         if {[$driver is_top_level_port]} continue
         set cell [get_cells -of_objects $driver]
         set master [get_property $cell ref_name]
-        if {![regexp {^(.*x)(\d+)(_ASAP7_75t_[LR])$} $master -> stem size flavour]} continue
-        set bigger $stem[expr {$size + 1}]$flavour
-        if {[get_lib_cells -quiet */$bigger] ne "" && [get_property $driver slack_min] > $eco_slew_hold_room} {
+        set bigger [next_drive $master]
+        if {$bigger ne "" && [get_property $driver slack_min] > $eco_slew_hold_room} {
             dict set resize [get_full_name $cell] $bigger
         }
     }

@@ -61,8 +61,25 @@ and the kit has no BUFx6 (its next buffer is BUFx6f), so only the OR3x1 of
 run 027's net was resized. ``flow/eco.tcl`` now takes the least larger drive
 of the same function and flavour in the libraries (BUFx5 to BUFx6f, BUFx12
 to BUFx16f, OR3x1 to OR3x2). On this build's routed block it lists three
-drivers (``u_fft_engine.c3252_``, ``place6473``, ``place8505``); a trial of
-that stage is recorded below.
+drivers (``u_fft_engine.c3252_``, ``place6473``, ``place8505``).
+
+Run 031 resumed this build's routed block with that stage (commit 73b91dd,
+at 8 threads, from 17:11 UTC). The swaps and the 11 delay cells were those
+of run 030, and the patch routed clean at its second attempt, the first
+again stopping on the same pin without an access point::
+
+    eco_hold: 11 delay cells (HB1xp67_ASAP7_75t_R), 3 drivers resized, 0 placed in a fence
+    eco_hold: 11 delay cells and 3 resized drivers routed in 2 attempt(s), 0 pins without their cells, 0 router violations remain
+    finish: setup 26.971647245714475 ps (tns 0.0), hold 9.983430788653001 ps (tns 0.0)
+
+``signoff run --only electrical`` on its final block then read the worst
+data slew at SS at 308.3 ps (``place6471/A``), with no pin over the limit::
+
+    FAIL  electrical   13 of 14 items passed, 318 s
+            fail pending/slew/*: nothing fails under the pending row ksp_slice:electrical:slew/*: remove the row
+
+The only failure is the pending row itself. The row stays until a full
+build of the flow passes, since the other checks did not run on this block.
 
 Clock and port figures
 ----------------------
@@ -129,4 +146,5 @@ Not done
 
 ``signoff run --release`` was not run, since the verdict is open. The cause
 of the different global-route repair was not traced, and the run was not
-repeated.
+repeated. Run 031 ran only the routed-block and finish stages and the
+``electrical`` check; no GDS, views or other check was made from it.

@@ -28,3 +28,4 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 027,2026-12-26,6b6687c/f4b62e7,make signoff from a clean clone of 6b6687c (tree buffers over their loads; split leaves; clock slew checked after the tree; delay cells by need) to the routed block; routed-block stage resumed with 8eac91b a3e1400 and f4b62e7 (the three delay cells did not route; swapped block passed on); finish views signoff --record final-checks on f4b62e7; no --release,+25.3 (sign-off),0.0,+3.9 (sign-off FF),0 (global route),0 (8 iterations); routing DRC LVS pass; SIGNOFF FAIL (electrical: data slew 2 pins at SS); clocks pass; final-checks FAIL (clk_core spread; entries after port_data),90461,13421 cells + 9139 macros,runs/027_make_signoff.rst
 029,2026-12-26,1c3b215,trials on run 027's blocks: Liberty check arcs raised by their derate shares (views and model check at SS and FF); routed-block patch with the signal nets around the router violations taken up; the resized driver routed alone (ended by the memory limit),n/a,n/a,n/a,n/a,5 router violations (patch with delay cells; as run 027),n/a,n/a,runs/029_views_and_patch_trials.rst
 030,2026-12-26,1c3b215,make signoff in one piece from a clean clone (views with derate shares in their check arcs; routed-block resize with its own route); no --release,+27.0 (sign-off),0.0,+10.0 (sign-off FF),0 (global route),"0 (8 iterations); routing DRC LVS pass; SIGNOFF OPEN (electrical: data slew 21 pins at SS, pending); final-checks FAIL (clk_core spread; entries after port_data); views FAIL (noc_in_ready at FF)",90514,13426 cells + 9139 macros,runs/030_make_signoff.rst
+031,2026-12-26,73b91dd,routed-block and finish stages resumed on run 030's routed block with the least-larger-drive resize (3 drivers: OR3x2 and two BUFx6f); signoff --only electrical,+27.0 (finish),0.0,+10.0 (finish FF),n/a,"0 router violations (2nd attempt); electrical: 0 data pins over 320 ps at SS, worst 308.3 ps; fails only on its stale pending row",n/a,n/a,runs/030_make_signoff.rst

@@ -41,8 +41,9 @@ resizes LVT drivers of slow nets on the routed block. Run 030 built commit
 1c3b215 from a clean clone in one piece (3 hours 14 minutes) and ended in
 `SIGNOFF OPEN` with 27 checks passed: `electrical` is open on 21 data pins
 over the slew limit at SS (327.8 ps against 320 ps) on two nets of BUFx5
-drivers that the routed-block stage could not resize, which the flow now
-does (runs/030). Setup is met by 27.0 ps and hold by 10.0 ps, and the
+drivers that the routed-block stage could not resize. The flow now resizes
+them, and on run 030's routed block resumed with that stage the worst data
+slew reads 308.3 ps (run 031, `signoff --only electrical`, runs/030). Setup is met by 27.0 ps and hold by 10.0 ps, and the
 clock slew, IR drop, DRC, LVS and routing pass. The own checks miss the
 core clock's spread (88.3 ps against 58.8 ps at SS) and the ingress
 entries' clock against port_data's (70.1 ps against 30 ps at FF), and the
@@ -201,7 +202,9 @@ a link to a cache folder.
   21 data pins over the slew limit at SS (327.8 ps) on two nets of LVT
   BUFx5 drivers, because the stage took the size plus one and the kit has
   no BUFx6. The stage now takes the least larger drive of the same function
-  (BUFx6f), which no full build has run yet. The global route's repair in
+  (BUFx6f); resumed with it on run 030's routed block, the patch routed
+  clean and the worst data slew read 308.3 ps at SS (run 031), but no full
+  build has run it yet. The global route's repair in
   run 030 read -5.1 ps where run 027 read -15.1 ps from the same placement
   and tree at the same thread count; the cause was not traced. CI took
   1,959 s on the landing of 7548487 against the 1,610 s of bbc95c1, because

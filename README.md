@@ -103,7 +103,7 @@ power are estimates there.
 | clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 88.3 ps, missed (77.8 ps in run 027, 118.5 ps in run 023) | runs/030, 1c3b215 |
 | Ingress entries after port_data at FF | 30 ps | 70.1 ps, missed (60.8 ps in run 027, 65.8 ps in run 023) | runs/030, 1c3b215 |
 | Liberty arcs against flat timing | 10 ps at every interface | inputs within 1.5 ps and outputs within 6.1 ps at SS and FF, but `noc_in_ready` and `noc_out_valid` at FF (+68.3, +10.6 ps) | runs/030, 1c3b215 |
-| CI time | at most 1,610 s (bbc95c1), aiming at 20 minutes | 1,959 s on the landing of 7548487, missed | signoff/pending |
+| CI time | at most 1,610 s (bbc95c1), aiming at 20 minutes | 1,663 s for a local `.ci/run` of 7cf4cbb (1,959 s on the landing of 7548487), missed | signoff/pending |
 
 ## Layout of the repository
 
@@ -142,8 +142,9 @@ placed database, side by side (`make -k -j6`); a part that fails stops only
 what depends on it, and `make ci` still fails at the end. A clean-clone run
 of `.ci/run` took about 1,610 s on commit bbc95c1 (runs/023), and 2,144 s on
 commit 1606ec0 beside a flow run at 8 threads and 1,765 s on commit 1021eb3
-beside a sign-off run for most of its time (runs/025), and CI took 1,959 s
-on the landing of 7548487. Placement is about 21.7 minutes of the critical
+beside a sign-off run for most of its time (runs/025), CI took 1,959 s
+on the landing of 7548487, and a local `.ci/run` on a clean clone of 7cf4cbb
+passed in 1,663 s on an otherwise idle machine. Placement is about 21.7 minutes of the critical
 path, and the power grid's connectivity check (`make check-pdn`) runs
 beside it. `make signoff` builds the level from a clean build folder to
 GDS (`make ci-place cts route eco finish gds views`), runs `signoff run

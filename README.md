@@ -205,7 +205,8 @@ a link to a cache folder.
   no BUFx6. The stage now takes the least larger drive of the same function
   (BUFx6f); resumed with it on run 030's routed block, the patch routed
   clean and the worst data slew read 308.3 ps at SS (run 031), but no full
-  build has run it yet. The global route's repair in
+  build has run it yet; signoff/pending no longer lists it, so that the next
+  full build decides it. The global route's repair in
   run 030 read -5.1 ps where run 027 read -15.1 ps from the same placement
   and tree at the same thread count; the cause was not traced. CI took
   1,959 s on the landing of 7548487 against the 1,610 s of bbc95c1, because

@@ -71,10 +71,11 @@ views: $(BUILD)/6_final.gds
 	    --out $(BUILD)/views/ksp_slice.vt_mix.txt,7_vt_mix)
 	$(call run,$(OPENROAD) scripts/read_views.tcl,7_read_views)
 	@tail -n 1 $(BUILD)/views/ksp_slice.vt_mix.txt $(BUILD)/views/ksp_slice.read_views.txt
-	@status=0; for corner in SS FF; do \
-	    CHECK_CORNER=$$corner $(OPENROAD) scripts/model_check.tcl > $(LOGS)/7_model_check_$$corner.log 2>&1 || status=1; \
-	    grep "^model_check:" $(LOGS)/7_model_check_$$corner.log || tail -n 30 $(LOGS)/7_model_check_$$corner.log; \
-	done; exit $$status
+	@status=0; for corner in SS FF; do for side in max min; do \
+	    log=$(LOGS)/7_model_check_$${corner}_$$side.log; \
+	    CHECK_CORNER=$$corner CHECK_SIDE=$$side $(OPENROAD) scripts/model_check.tcl > $$log 2>&1 || status=1; \
+	    grep "^model_check:" $$log || tail -n 30 $$log; \
+	done; done; exit $$status
 
 # the project's own checks of the routed block, beside the sign-off command
 # a failed check does not stop the others, and the target fails at the end with the names of all that missed

@@ -132,36 +132,109 @@ dict for {port paths} $derated {
     }
 }
 
-# each setup and hold value of a pin raised by its share
-set source [open $build/7_views_$corner.raw.lib]
-set sink [open $views/${design}_$corner.lib w]
-set pin ""
-set check ""
-set edge ""
-set raised 0
-set largest 0.0
-foreach line [split [read $source] \n] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set check ""
-    } elseif {[regexp {^\s*timing\(\)} $line]} {
-        set check ""
-    } elseif {[regexp {^\s*timing_type : (setup|hold)_(rising|falling);} $line -> check]} {
-        if {[dict exists $shares $pin $check]} {
-            incr raised
+# earliest clock to output
+# write_timing_model gives each output one arc for each clock edge, from the latest register path into the pin, and a
+# top reads that arc for hold too. Where two registers' paths meet ahead of a pin, the earliest is shorter: noc_in_ready
+# joins the ingress's ready register and the reset synchronizer, 75 ps apart at FF in run 030. Each corner therefore
+# has a second library for min analysis, whose clock-to-output tables are lowered by the gap between the latest and the
+# earliest register path into the pin, for each clock and output edge; the rest of the two libraries is the same. The
+# gaps are read with the derates left out, as write_timing_model reads the paths.
+set gaps {}
+set largest_gap 0.0
+set largest_gap_at ""
+require {[llength [all_registers -fall_clock [all_clocks]]] == 0} "the block has falling-edge registers, whose clock-to-output arcs the min library does not handle"
+# the inputs' paths are cut, as write_timing_model cuts them by taking their budgets away, so that each path found is a register's
+set_false_path -from [all_inputs]
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+        set arrivals {}
+        set clocks {}
+        foreach side {max min} {
+            set path_end [lindex [find_timing_paths -${edge}_to $port -path_delay $side -sort_by_slack] 0]
+            if {$path_end eq ""} break
+            set clock [get_property $path_end startpoint_clock]
+            require {$clock ne ""} "the $side $edge path into $name starts at no clock"
+            lappend clocks [get_name $clock]
+            lappend arrivals [get_property [lindex [get_property $path_end points] end] arrival]
         }
-    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
-    } elseif {$check ne "" && [dict exists $shares $pin $check] && [regexp {values\(} $line]} {
-        require {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} "unparsed check table of $pin: $line"
-        require {[dict exists $shares $pin $check $edge]} "no $edge $check share for $pin"
-        set share [dict get $shares $pin $check $edge]
-        set largest [expr {max($largest, $share)}]
-        set line $head[join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $share}]}] ,]$tail
+        if {[llength $arrivals] != 2} continue
+        require {[lindex $clocks 0] eq [lindex $clocks 1]} "the latest and earliest $edge paths into $name start at $clocks"
+        set gap [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+        require {$gap > -0.5} "the earliest $edge path into $name is later than the latest"
+        dict set gaps $name [lindex $clocks 0] $edge [expr {max($gap, 0.0)}]
+        if {$gap > $largest_gap} {
+            set largest_gap $gap
+            set largest_gap_at "$name $edge"
+        }
     }
-    puts $sink $line
 }
-close $source
-close $sink
+
+# the two libraries: each setup and hold value of a pin raised by its share, and in the min library each
+# clock-to-output table lowered by its gap
+proc write_library {raw_lib lib library_name apply_gaps} {
+    global shares gaps
+    set source [open $raw_lib]
+    set sink [open $lib w]
+    set pin ""
+    set check ""
+    set related ""
+    set arc ""
+    set table ""
+    set edge ""
+    set counts [dict create raised 0 arcs 0 lowered 0 largest 0.0]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^(\s*library \()([^)]*)(\).*)$} $line -> head name tail]} {
+            set line $head$library_name$tail
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set check ""
+            set arc ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set check ""
+            set arc ""
+            set related ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type : (setup|hold)_(rising|falling);} $line -> check]} {
+            if {[dict exists $shares $pin $check]} {
+                dict incr counts raised
+            }
+        } elseif {[regexp {^\s*timing_type : rising_edge;} $line]} {
+            set arc clock_to_output
+            dict incr counts arcs
+            if {$apply_gaps && [dict exists $gaps $pin $related]} {
+                dict incr counts lowered
+            }
+        } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        } elseif {$check ne "" && [dict exists $shares $pin $check] && [regexp {values\(} $line]} {
+            require {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} "unparsed check table of $pin: $line"
+            require {[dict exists $shares $pin $check $edge]} "no $edge $check share for $pin"
+            set share [dict get $shares $pin $check $edge]
+            dict set counts largest [expr {max([dict get $counts largest], $share)}]
+            set line $head[join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $share}]}] ,]$tail
+        } elseif {$apply_gaps && $arc eq "clock_to_output" && $table in {cell_rise cell_fall} && [regexp {values\(} $line]} {
+            require {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} "unparsed clock-to-output table of $pin: $line"
+            set output_edge [string range $table 5 end]
+            require {[dict exists $gaps $pin $related $output_edge]} "no $output_edge clock-to-output gap for $pin from $related"
+            set gap [dict get $gaps $pin $related $output_edge]
+            set line $head[join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] - $gap}]}] ,]$tail
+        }
+        puts $sink $line
+    }
+    close $source
+    close $sink
+    return $counts
+}
+set counts [write_library $build/7_views_$corner.raw.lib $views/${design}_$corner.lib ${design}_$corner 0]
+set min_counts [write_library $build/7_views_$corner.raw.lib $views/${design}_${corner}_min.lib ${design}_${corner}_min 1]
+set pairs 0
+dict for {port clocks} $gaps {
+    incr pairs [dict size $clocks]
+}
+require {[dict get $min_counts lowered] == $pairs && $pairs == [dict get $min_counts arcs]} \
+    "$pairs outputs and clocks have gaps, the library has [dict get $min_counts arcs] clock-to-output arcs and [dict get $min_counts lowered] were lowered"
 file delete $build/7_views_$corner.raw.lib
-puts "views: $corner check arcs of [dict size $shares] inputs raised by their derate share, $raised arcs, largest [format %.1f $largest] ps"
+puts "views: $corner check arcs of [dict size $shares] inputs raised by their derate share, [dict get $counts raised] arcs, largest [format %.1f [dict get $counts largest]] ps"
+puts "views: $corner min library with the earliest clock to output at [dict size $gaps] outputs, largest gap [format %.1f $largest_gap] ps at $largest_gap_at"
 file copy -force $build/6_final_$corner.spef $views/${design}_$corner.spef
-puts "views: $corner liberty and spef in $views"
+puts "views: $corner liberty (max and min) and spef in $views"

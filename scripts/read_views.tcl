@@ -104,7 +104,7 @@ if {[info commands ord::get_db] eq ""} {
 source flow/load.tcl
 set ::notes {}
 set report_file $views/$design.read_views.txt
-foreach file [list $design.lef ${design}_SS.lib ${design}_FF.lib $design.v ${design}_power.v $design.gds \
+foreach file [list $design.lef ${design}_SS.lib ${design}_FF.lib ${design}_SS_min.lib ${design}_FF_min.lib $design.v ${design}_power.v $design.gds \
         ${design}_SS.spef ${design}_FF.spef $design.func.sdc $design.shift.sdc] {
     if {![file exists $views/$file]} {
         note "FAIL $file is missing"
@@ -254,14 +254,16 @@ if {$master ne "NULL"} {
     expect {$clashes == 0} "$clashes obstructions overlap a signal pin"
 }
 
-# liberty, one library a corner
+# liberty, a library for max and one for min analysis at each corner
 define_corners {*}$back_end_corners
 set liberty_pins {}
 foreach corner $back_end_corners {
-    if {![attempt "$corner liberty" {read_liberty -corner $corner $views/${design}_$corner.lib}]} continue
-    set cell [get_lib_cells -quiet ${design}_$corner/$design]
+  foreach {library side} [list ${design}_$corner max ${design}_${corner}_min min] {
+    set label [expr {$side eq "max" ? "$corner liberty" : "$corner min liberty"}]
+    if {![attempt $label {read_liberty -corner $corner -$side $views/$library.lib}]} continue
+    set cell [get_lib_cells -quiet $library/$design]
     if {$cell eq ""} {
-        note "FAIL $corner liberty has no cell $design"
+        note "FAIL $label has no cell $design"
         continue
     }
     set roles {}
@@ -287,15 +289,21 @@ foreach corner $back_end_corners {
         }
     }
     $iterator finish
-    dict set liberty_pins $corner [lsort $names]
-    note "$corner liberty: [llength $names] pins, clock pins [lsort [dict keys $clocks]], arcs [join [lmap role [lsort [dict keys $roles]] {format "%s %d" $role [dict get $roles $role]}] {, }]"
-    expect {[lsort [dict keys $clocks]] eq {clk_core clk_fab clk_ring}} "$corner liberty checks against [lsort [dict keys $clocks]]"
+    if {$side eq "max"} {
+        dict set liberty_pins $corner [lsort $names]
+        set max_roles $roles
+    } else {
+        expect {$roles eq $max_roles} "$corner min liberty has other arcs than the max one"
+    }
+    note "$label: [llength $names] pins, clock pins [lsort [dict keys $clocks]], arcs [join [lmap role [lsort [dict keys $roles]] {format "%s %d" $role [dict get $roles $role]}] {, }]"
+    expect {[lsort [dict keys $clocks]] eq {clk_core clk_fab clk_ring}} "$label checks against [lsort [dict keys $clocks]]"
     foreach role {setup hold {Reg Clk to Q} {max clock tree path} {min clock tree path}} {
-        expect {[dict exists $roles $role]} "$corner liberty has no $role arc"
+        expect {[dict exists $roles $role]} "$label has no $role arc"
     }
     if {[llength $lef_pins]} {
-        expect {[lsort $lef_pins] eq [lsort $names]} "$corner liberty and lef pins differ"
+        expect {[lsort $lef_pins] eq [lsort $names]} "$label and lef pins differ"
     }
+  }
 }
 
 # the block as the only instance of a top

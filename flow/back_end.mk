@@ -31,11 +31,17 @@ eco: $(BUILD)/5_eco.odb
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_hold.tcl $(BACK_END_TCL)
 	$(call run,$(OPENROAD) flow/eco.tcl,5_eco)
 	@grep "^eco:" $(LOGS)/5_eco.log
-	$(call run,$(OPENROAD) flow/eco_hold.tcl,5_eco_hold)
+	@# a patch session that stops is handled as a patch that is not kept: in run 032 the detailed router crashed
+	@# (signal 11) in the patch's fourth attempt, and the flow stopped there
+	$(call run,$(OPENROAD) flow/eco_hold.tcl,5_eco_hold) || { cp $(BUILD)/5_eco_swapped.odb $(BUILD)/5_eco.odb && \
+	    echo "eco_hold: FALLBACK the patch's session stopped, the swapped block is passed on" | tee -a $(LOGS)/5_eco_hold.log; }
 	@grep "^eco_hold:" $(LOGS)/5_eco_hold.log
-	@# a patch that was not kept leaves the resized drivers to a route of their own
+	@# a patch that was not kept leaves the resized drivers to a route of their own; if that session stops too,
+	@# the swapped block stands
 	@if grep -q "^eco_hold: FALLBACK" $(LOGS)/5_eco_hold.log && [ -s $(BUILD)/5_eco_resize.txt ]; then \
-	    $(call run,ECO_HOLD_CELLS=0 $(OPENROAD) flow/eco_hold.tcl,5_eco_resize) && grep "^eco_hold:" $(LOGS)/5_eco_resize.log; \
+	    { $(call run,ECO_HOLD_CELLS=0 $(OPENROAD) flow/eco_hold.tcl,5_eco_resize); } || { cp $(BUILD)/5_eco_swapped.odb $(BUILD)/5_eco.odb && \
+	    echo "eco_hold: FALLBACK the resize session stopped, the swapped block is passed on" | tee -a $(LOGS)/5_eco_resize.log; }; \
+	    grep "^eco_hold:" $(LOGS)/5_eco_resize.log; \
 	fi
 
 finish: $(BUILD)/6_final.odb

@@ -27,15 +27,18 @@ ksp_slice.gds                    layout, streamed from the final DEF            
 ksp_slice.lef                    abstract, see section Abstract                               ``make views``
 ksp_slice.v                      final netlist without taps and filler                        ``make finish``
 ksp_slice_power.v                the same netlist with VDD and VSS ports and supply pins      ``make views``
-ksp_slice_SS.lib, _FF.lib        timing model at SS and FF, one session a corner              ``make views``
+ksp_slice_SS.lib, _FF.lib        timing model at SS and FF for max analysis, one session a    ``make views``
+                                 corner
+ksp_slice_SS_min.lib, _FF_min    the same for min analysis, with the earliest clock to        ``make views``
+.lib                             output (section Liberty views against flat timing)
 ksp_slice_SS.spef, _FF.spef      extracted parasitics of the routed block                     ``make finish``
 ksp_slice.func.sdc, .shift.sdc   constraints of each mode, resolved on the final block        ``make views``
 ksp_slice.port_clocks_SS.txt,    clock arrival at the port registers                          ``make views``
 \_FF.txt
 ksp_slice.vt_mix.txt             cells and area per threshold flavour                         ``make views``
 ksp_slice.read_views.txt         pin map and the read-back of every view                      ``make views``
-ksp_slice.model_check_SS.txt,    each port's Liberty arc against flat timing                  ``make views``
-\_FF.txt
+ksp_slice.model_check_SS_max     each port's Liberty arcs against flat timing, at each        ``make views``
+.txt, _SS_min, _FF_max, _FF_min  corner for max and for min analysis
 ================================ ============================================================ ==============
 
 The kit has one set of extraction rules, so both SPEF files hold the same
@@ -55,13 +58,66 @@ written with it. The top adds its own drivers and loads.
 Liberty views against flat timing
 ---------------------------------
 
-``scripts/model_check.tcl``, the last step of ``make views`` in the flow at
-the head of ``main``, compares the views with flat timing of the routed block
-under the functional constraints at 4 fF, one corner a session. Each port's
-slack is read flat and again around the block as its Liberty cell, with every
-reference-pin budget moved to the clock port by its reference register's
-clock arrival. The largest difference of each interface, model minus flat,
-must stay within 10 ps. It reads, in ps:
+``write_timing_model`` writes each corner's view, and ``flow/views.tcl``
+corrects two things of how it writes one:
+
+* It leaves the derates of 5% on cells and nets out of every arc. A top
+  derates the block's delay arcs itself, so clock to output matches, but it
+  never derates a setup or hold value, while flat timing adds 5% of the data
+  path and of the capture register's clock latency to each. Each input's
+  setup and hold tables are therefore raised by that share, read on the
+  input's worst path with the derates and again without them, for each data
+  edge (up to 42.9 ps at SS and 25.6 ps at FF in run 033).
+* It gives each output one arc for each clock edge, from the latest register
+  path into the pin, and a top would read that arc for hold as well. Where
+  two register paths meet ahead of a pin, the earliest is shorter:
+  ``noc_in_ready`` is the AND of the ingress's ready register and the core's
+  synchronized reset, and its earliest path is 75.6 ps before its latest
+  at FF (142.0 ps at SS). Each corner therefore has a second library for
+  min analysis, ``ksp_slice_SS_min.lib`` and ``ksp_slice_FF_min.lib``, which
+  is the first but for its clock-to-output tables, each lowered by the gap
+  between the latest and the earliest register path into its pin for that
+  clock and output edge. ``noc_out_valid``, the AND of the egress's valid
+  register and the synchronized reset, has the next largest gap
+  (22.4 ps at SS, 11.4 ps at FF); an output behind a single register
+  reads about 10 ps at SS and 5 ps at FF between min and max analysis of its
+  path, which the min library carries too.
+
+A top reads both libraries of a corner, one for each analysis, for example
+in OpenSTA::
+
+    read_liberty -corner FF -max ksp_slice_FF.lib
+    read_liberty -corner FF -min ksp_slice_FF_min.lib
+
+``scripts/model_check.tcl``, the last step of ``make views``, compares the
+views with flat timing of the routed block under the functional constraints
+at 4 fF, at each corner for max and for min analysis, one session each. Each
+port's slack is read flat and again around the block as its Liberty cell,
+read as a top reads it, with every reference-pin budget moved to the clock
+port by its reference register's clock arrival. For max analysis it compares
+the setup arcs at the inputs and the latest clock to output at the outputs,
+and for min analysis the hold arcs and the earliest clock to output. The
+largest difference of each interface, model minus flat, must stay within
+10 ps. Run 033 reads, in ps:
+
+============= ============== ============== ============== ==============
+Interface     SS, max        SS, min        FF, max        FF, min
+============= ============== ============== ============== ==============
+NoC inputs    -0.6           +2.3           -0.4           +1.0
+NoC outputs   -0.3           +1.6           -0.3           +0.6
+ft inputs     0.0            0.0            0.0            0.0
+ft outputs    -1.0           -0.7           -1.1           -0.7
+ring inputs   -1.5           +0.9           -0.4           +0.6
+ring outputs  -1.2           -1.0           -1.0           -1.0
+============= ============== ============== ============== ==============
+
+On run 030's block, with the max library read for min analysis as well, the
+FF comparison for min analysis fails, at ``noc_in_ready`` by +68.3 ps
+(runs/032).
+
+Release 1.0's views were written with ``set_load``, without the derate
+shares and without the min libraries, and read as follows at SS (max) and
+FF (min); run 025 gave each NoC pin a buffer at the pin:
 
 ============= ============== ============== ============== ==============
 Interface     Release 1.0,   Release 1.0,   Run 025, SS    Run 025, FF
@@ -75,44 +131,10 @@ ring inputs   -32.0          -9.0           -36.8          -8.8
 ring outputs  +37.4          +19.1          -1.3           +6.1
 ============= ============== ============== ============== ==============
 
-At SS a setup arc is compared at the inputs and the latest clock to output at
-the outputs, and at FF a hold arc and the earliest clock to output. Release
-1.0's outputs read long by the 4 fF counted twice, and its NoC outputs also
-by the wire from buffers up to 168 um inside the block to the pins. In run
-025 every NoC pin is driven by a buffer at the pin.
-
-``write_timing_model`` leaves the derates of 5% on cells and nets out of
-every arc. A top derates the block's delay arcs itself, so clock to output
-matches, but it never derates a setup or hold value, while flat timing adds
-5% of the data path and of the capture register's clock latency to each.
-The views of the flow at the head of ``main`` therefore raise each input's
-setup and hold tables by that share, read on the input's worst path with the
-derates and again without them, for each data edge (up to 43.0 ps at SS and
-25.7 ps at FF). Run 030, a clean build of the flow at the head of
-``main``, reads:
-
-============= ============== ==============
-Interface     SS             FF
-============= ============== ==============
-NoC inputs    -0.6           +1.0
-NoC outputs   -0.3           +68.3
-ft inputs     +0.0           +0.0
-ft outputs    -1.0           +5.0
-ring inputs   -1.5           +0.6
-ring outputs  -1.2           +6.1
-============= ============== ==============
-
-Two outputs still miss at FF: ``noc_in_ready`` by +68.3 ps and
-``noc_out_valid`` by +10.6 ps. Each is the AND of a register and the
-synchronized reset, and the view keeps one arc for each clock edge, from the
-later of the two register paths (for ``noc_in_ready``, the reset
-synchronizer's, 68.3 ps after the other). The
-view's arc of each is therefore later than the earliest path, which hides a
-hold miss at a top. The top should time ``noc_in_ready`` and
-``noc_out_valid`` flat, or take their earliest clock to output at FF from
-``ksp_slice.model_check_FF.txt`` (308.0 and 303.0 ps in run 030, against
-376.2 and 313.7 ps in the view). With release 1.0's views, every input and
-output should be timed flat.
+Release 1.0's outputs read long by the 4 fF counted twice, and its NoC
+outputs also by the wire from buffers up to 168 um inside the block to the
+pins. With release 1.0's views, every input and output should be timed
+flat.
 
 Abstract
 --------
@@ -377,8 +399,10 @@ pins, should still check the port paths of the block there.
 Read-back of the views
 ======================
 
-``scripts/read_views.tcl`` reads the technology LEF, the block's LEF and both
-Liberty views into a fresh OpenROAD session and links the block as the only
+``scripts/read_views.tcl`` reads the technology LEF, the block's LEF and the
+Liberty views (in the flow at the head of ``main`` the min libraries too,
+each checked to have the same arcs as its corner's other library) into a
+fresh OpenROAD session and links the block as the only
 instance of a generated top. It reads the power netlist with the shift
 constraints, and the netlist with both SPEF files and the functional
 constraints in OpenSTA, and the GDS in KLayout. Run 023 gave:

@@ -29,3 +29,5 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 029,2026-12-26,1c3b215,trials on run 027's blocks: Liberty check arcs raised by their derate shares (views and model check at SS and FF); routed-block patch with the signal nets around the router violations taken up; the resized driver routed alone (ended by the memory limit),n/a,n/a,n/a,n/a,5 router violations (patch with delay cells; as run 027),n/a,n/a,runs/029_views_and_patch_trials.rst
 030,2026-12-26,1c3b215,make signoff in one piece from a clean clone (views with derate shares in their check arcs; routed-block resize with its own route); no --release,+27.0 (sign-off),0.0,+10.0 (sign-off FF),0 (global route),"0 (8 iterations); routing DRC LVS pass; SIGNOFF OPEN (electrical: data slew 21 pins at SS, pending); final-checks FAIL (clk_core spread; entries after port_data); views FAIL (noc_in_ready at FF)",90514,13426 cells + 9139 macros,runs/030_make_signoff.rst
 031,2026-12-26,73b91dd,routed-block and finish stages resumed on run 030's routed block with the least-larger-drive resize (3 drivers: OR3x2 and two BUFx6f); signoff --only electrical,+27.0 (finish),0.0,+10.0 (finish FF),n/a,"0 router violations (2nd attempt); electrical: 0 data pins over 320 ps at SS, worst 308.3 ps; fails only on its stale pending row",n/a,n/a,runs/030_make_signoff.rst
+032,2026-12-26,591e8e5,"make signoff from a clean clone (pending slew row dropped), brought to 23d4c78 before the views; stopped in the routed-block patch: 23 router violations on the resized BUFx6f net through two attempts, router crash (signal 11) in the fourth",+25.3 (routed-block swaps),0.0,+3.9 (routed-block swaps),0 (global route),"stopped: 23 router violations in the patch, then a crash; no GDS or sign-off",n/a,n/a,runs/032_make_signoff_and_resume.rst
+033,2026-12-26,23d4c78,"run 032's swapped block (without the patch) taken by hand through finish, GDS, views with min libraries, sign-off and the own checks",+25.3 (sign-off),0.0,+3.9 (sign-off FF),n/a,"0; routing DRC LVS pass; SIGNOFF FAIL (electrical: data slew 2 pins at SS, 335.3 ps); final-checks FAIL (clk_core spread 77.8 ps; entries 60.8 ps); views PASS (within 2.3 ps)",90461,13421 cells + 9139 macros,runs/032_make_signoff_and_resume.rst

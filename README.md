@@ -36,19 +36,24 @@ typical-only views (Open items).
 The flow at the head of `main` is **not signed off**. It puts the NoC port
 registers in strips under their pins, aligns the core clock's gated groups,
 moves the tree buffers over their loads, splits leaves whose registers stand
-in two places, writes the Liberty views' check arcs with their derates, and
-resizes LVT drivers of slow nets on the routed block. Run 030 built commit
-1c3b215 from a clean clone in one piece (3 hours 14 minutes) and ended in
-`SIGNOFF OPEN` with 27 checks passed: `electrical` is open on 21 data pins
-over the slew limit at SS (327.8 ps against 320 ps) on two nets of BUFx5
-drivers that the routed-block stage could not resize. The flow now resizes
-them, and on run 030's routed block resumed with that stage the worst data
-slew reads 308.3 ps (run 031, `signoff --only electrical`, runs/030). Setup is met by 27.0 ps and hold by 10.0 ps, and the
-clock slew, IR drop, DRC, LVS and routing pass. The own checks miss the
-core clock's spread (88.3 ps against 58.8 ps at SS) and the ingress
-entries' clock against port_data's (70.1 ps against 30 ps at FF), and the
-views miss at two handshake outputs at FF. signoff/pending lists each with
-its figure and cause. Release 1.0 stays the released block.
+in two places, writes the Liberty views' check arcs with their derates and a
+min library for each corner, and resizes LVT drivers of slow nets on the
+routed block. Run 032, a `make signoff` from a clean clone of 591e8e5,
+stopped after 3 hours 8 minutes in the routed-block patch: its route stood at
+23 violations through two attempts on the 74-pin net of a resized BUFx6f and
+the router crashed in the fourth (runs/032). Run 033 took the block as the
+stage passes it on when the patch does not route (the routed block after its
+Vt swaps) through finish, views, the sign-off and the own checks by hand:
+`SIGNOFF FAIL` with 28 checks passed and `electrical` failed on two data
+pins over the slew limit at SS (335.3 ps against 320 ps, on the net of an
+OR3x1 that the patch had resized), hold met by 3.9 ps and setup by 25.3 ps.
+DRC, LVS, routing, clock slew, IR drop, scan flush and the four-state reset
+pass, and the own checks miss the core clock's spread (77.8 ps against
+58.8 ps at SS) and the ingress entries' clock against port_data's (60.8 ps
+against 30 ps at FF).
+The views are within 2.3 ps of flat timing at every interface, corner and
+side. signoff/pending lists each miss with its figure and cause. Release 1.0
+stays the released block.
 
 ## RTL freeze
 
@@ -71,14 +76,16 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 Figures of runs/023 come from the sign-off command and the project's own
 checks on the block that the flow of commit bbc95c1 built (release 1.0). The
 last five rows are targets of the flow at the head of `main`, measured in
-run 030 (a clean clone of commit 1c3b215), which is not signed off. Timing through the
+run 033 (run 032's routed block, from a clean clone of 591e8e5, taken to
+sign-off by hand at commit 23d4c78 without the routed-block patch), which is
+not signed off. Timing through the
 14 macros rests on their typical-only views with a 10% derate, so slack and
 power are estimates there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS | 1.176 ns, WNS >= 0 | +31.6 ps (sign-off, every mode and corner; estimate through the macros) | runs/023, bbc95c1 |
-| Hold at FF | WNS >= 0 | +8.5 ps (sign-off, both modes; 0.8 ps in runs/022, 3.9 ps in runs/027, 10.0 ps in runs/030) | runs/023, bbc95c1 |
+| Hold at FF | WNS >= 0 | +8.5 ps (sign-off, both modes; 0.8 ps in runs/022, 3.9 ps in runs/027, 10.0 ps in runs/030, 3.9 ps in runs/033 without the routed-block patch) | runs/023, bbc95c1 |
 | Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | runs/023, bbc95c1 |
 | Reference model budget | at most 104 | 99.11 cycles per pencil, worst 18 conflict cycles per y round | model/report.txt |
 | Placed instances | about 50,000 | 89,966 cells at sign-off (85,758 at synthesis), breakdown in the plan's Size section | runs/023, bbc95c1 |
@@ -92,17 +99,17 @@ power are estimates there.
 | Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors | runs/023, bbc95c1 |
 | Static IR drop | 3% per rail | 1.94% VDD, 1.88% VSS at 100.29 mW (estimate: macro power from Liberty) | runs/023, bbc95c1 |
 | Clock slew at TT | 60 ps | 50.7 ps worst (74.979 ps, 8 pins over, in runs/025; 50.7 ps in runs/027) | runs/023, bbc95c1 |
-| Data slew at SS | 320 ps | 0 pins over, worst 301 ps (4 pins over, worst 338 ps, in runs/021; 2 over, worst 335.3 ps, in runs/027; 21 over, worst 327.8 ps, in runs/030) | runs/023, bbc95c1 |
+| Data slew at SS | 320 ps | 0 pins over, worst 301 ps (4 pins over, worst 338 ps, in runs/021; 2 over, worst 335.3 ps, in runs/027; 21 over, worst 327.8 ps, in runs/030; 2 over, worst 335.3 ps, in runs/033) | runs/023, bbc95c1 |
 | Port clock skew | 5% of the period (58.8 ps for clk_core) | 19.9 ps for clk_core at SS, 0 of 317 port registers over | runs/023, bbc95c1 |
 | DRC, LVS | clean | clean | runs/023, bbc95c1 |
 | Routing | clean | clean (1 M2 spacing violation beside an SRAM in runs/021) | runs/023, bbc95c1 |
 | Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | runs/023, bbc95c1 |
 | Four-state reset | no control output X | no control output X after reset | runs/023, bbc95c1 |
 | Hold cells | as few as the tree allows | 1,966, 20 of them on the routed block (7,873 in run 015, before the restitch) | runs/023, bbc95c1 |
-| NoC pins (floorplan) | output drivers and input loads within 20 um of their pins, port registers within 30 um | 1.8, 3.2 and 3.1 um on the final block (167.9, 1.9 and 169.3 um in run 023) | runs/030, 1c3b215 |
-| clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 88.3 ps, missed (77.8 ps in run 027, 118.5 ps in run 023) | runs/030, 1c3b215 |
-| Ingress entries after port_data at FF | 30 ps | 70.1 ps, missed (60.8 ps in run 027, 65.8 ps in run 023) | runs/030, 1c3b215 |
-| Liberty arcs against flat timing | 10 ps at every interface | inputs within 1.5 ps and outputs within 6.1 ps at SS and FF, but `noc_in_ready` and `noc_out_valid` at FF (+68.3, +10.6 ps) | runs/030, 1c3b215 |
+| NoC pins (floorplan) | output drivers and input loads within 20 um of their pins, port registers within 30 um | 1.8, 3.2 and 3.1 um on the final block (167.9, 1.9 and 169.3 um in run 023) | runs/033, 23d4c78 |
+| clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 77.8 ps, missed (as run 027; 88.3 ps in run 030, 118.5 ps in run 023) | runs/033, 23d4c78 |
+| Ingress entries after port_data at FF | 30 ps | 60.8 ps, missed (as run 027; 70.1 ps in run 030, 65.8 ps in run 023) | runs/033, 23d4c78 |
+| Liberty arcs against flat timing | 10 ps at every interface | within 2.3 ps at every interface, at SS and FF for max and for min analysis, with a min library at each corner (`noc_in_ready` read +68.3 ps at FF in run 030) | runs/033, 23d4c78 |
 | CI time | at most 1,610 s (bbc95c1), aiming at 20 minutes | 1,663 s for a local `.ci/run` of 7cf4cbb (1,959 s on the landing of 7548487), missed | signoff/pending |
 
 ## Layout of the repository
@@ -154,18 +161,20 @@ four-state reset simulation, the utilization and the fabric clock's spread
 over the three feedthrough stages, and the RVT/LVT mix with zero SLVT cells.
 It ran in 2 hours 21 minutes at 8 threads in run 015, in 2 hours 35
 minutes in run 023, 24 minutes of which routed 20 hold delay cells on the
-routed block, and in 3 hours 14 minutes in run 030, beside trials; `SIGNOFF_FLAGS=--record`
+routed block, and in 3 hours 14 minutes in run 030, beside trials (run 032
+stopped after 3 hours 8 minutes in the routed-block patch); `SIGNOFF_FLAGS=--record`
 passes `--record` to the sign-off command, which CI cannot do. The own checks all run,
 and `make final-checks` fails at the end with the list of those that missed.
 The tree stage ends with `scripts/check_clock_slew.tcl`, which reads every
 clock pin at TT on the stage's estimate against 60 ps over 1.25 and keeps no
 tree that misses (runs/026). `make views` writes the hand-off views (GDS, abstract LEF, netlists, the SDC
-of each mode, and Liberty and SPEF at SS and FF, each corner in a session of
-its own) and the RVT/LVT mix and port clock reports to
+of each mode, Liberty and SPEF at SS and FF, each corner in a session of
+its own, and a min library at each corner with the earliest clock to output)
+and the RVT/LVT mix and port clock reports to
 build/ksp_slice/views, and reads each view back with a tool other than the
 one that wrote it (runs/013). Its last step compares every NoC, feedthrough
-and ring port's Liberty arcs with flat timing at SS and FF and fails beyond
-10 ps (runs/025); `make signoff` then goes on to the sign-off and the own
+and ring port's Liberty arcs with flat timing at SS and FF, for max and for
+min analysis, and fails beyond 10 ps (runs/025, runs/032); `make signoff` then goes on to the sign-off and the own
 checks and fails at the end. doc/integration.rst is the integration manual. `make vectors` regenerates tests/cases from the model
 and `make model-report` the schedule report. Builds go to build/, which may be
 a link to a cache folder.
@@ -190,48 +199,50 @@ a link to a cache folder.
   the route stage keeps M2 and M3 0.1 um off every macro (runs/022). Neither
   fix was tried on more than this one run, and the route's clean result on
   one run does not show that the spacing miss beside a bank cannot recur.
-- **Flow at the head of `main` (runs 025 to 030).** The NoC port
+- **Flow at the head of `main` (runs 025 to 033).** The NoC port
   registers stand in strips under their pins, and each NoC pin has a buffer
-  at the pin that serves it alone (1.8 um from its pin at the most, 167.9 um
-  in run 023). The tree stage splits leaves whose registers stand far from
-  their buffer, moves the tree buffers above the leaves over their loads,
-  and checks every clock pin at TT after the stage; runs 027 and 030 pass
-  the sign-off's clock slew (50.7 and 51.0 ps). In run 030 the routed-block
-  stage routed 11 delay cells and one resized driver at its second attempt,
-  and hold is +10.0 ps; on run 027's block the same patch had stood at five
-  router violations beside one flop's scan input (runs/029). Run 030 leaves
-  21 data pins over the slew limit at SS (327.8 ps) on two nets of LVT
-  BUFx5 drivers, because the stage took the size plus one and the kit has
-  no BUFx6. The stage now takes the least larger drive of the same function
-  (BUFx6f); resumed with it on run 030's routed block, the patch routed
-  clean and the worst data slew read 308.3 ps at SS (run 031), but no full
-  build has run it yet; signoff/pending no longer lists it, so that the next
-  full build decides it. The global route's repair in
-  run 030 read -5.1 ps where run 027 read -15.1 ps from the same placement
-  and tree at the same thread count; the cause was not traced. CI took
-  1,959 s on the landing of 7548487 against the 1,610 s of bbc95c1, because
-  the global placer's routability loop runs longer with the two strips
-  (runs/024).
-- **Core clock spread.** The clk_core spread over every sink reads 88.3 ps
-  at SS in run 030 against 58.8 ps (77.8 ps in run 027, 118.5 ps in run
-  023), and the ingress entries are clocked 70.1 ps after port_data at FF
-  against 30 ps (60.8 ps in run 027). Each ingress entry's 128 registers lie
+  at the pin that serves it alone (1.8 um from its pin at the most in
+  run 033, 167.9 um in run 023). The tree stage splits leaves whose registers
+  stand far from their buffer, moves the tree buffers above the leaves over
+  their loads, and checks every clock pin at TT after the stage; runs 027,
+  030 and 033 pass the sign-off's clock slew. The routed-block patch is the
+  open part. In run 030 it routed 11 delay cells and one resized driver, and
+  hold was +10.0 ps, but 21 data pins stood over the slew limit on a BUFx5
+  net; in run 032 it resized that driver to BUFx6f (the least larger drive,
+  commit 73b91dd) and an OR3x1 to OR3x2, and the 74-pin net of the BUFx6f,
+  routed again alone on the routed block, stood at 23 violations at its load
+  pins through two attempts, until the router crashed in the fourth
+  (runs/032). The stage now passes the swapped block on when a patch session
+  stops (commit 42a3817), but that block misses: in run 033 the OR3x1's
+  3-pin net reads 335.3 ps at SS, and hold is +3.9 ps against the aim of
+  8 ps. The next step is to keep such nets under the limit before detailed
+  routing, or to drop only the resize whose net does not route. The global
+  route's repair read -15.1 ps in runs 027 and 032 and -5.1 ps in run 030,
+  from byte-identical placements at the same thread count; the cause was not
+  traced. CI took 1,959 s on the landing of 7548487 against the 1,610 s of
+  bbc95c1, because the global placer's routability loop runs longer with the
+  two strips (runs/024).
+- **Core clock spread.** The clk_core spread over every sink reads 77.8 ps
+  at SS in runs 027 and 033 and 88.3 ps in run 030 against 58.8 ps (118.5 ps
+  in run 023), and the ingress entries are clocked 60.8 ps after port_data
+  at FF in runs 027 and 033 and 70.1 ps in run 030 against 30 ps. Each ingress entry's 128 registers lie
   along the bank band under a subtree of their own and spread 30 to 45 ps
   there, and the gated groups' means stand within one pad step of 25 ps.
   Three approaches were tried: the group alignment (routed in run 025), tree
   buffers over their loads with split leaves (routed in runs 027 and 030),
   and copies of the gates for each region of their registers (58.3 ps at
   placement, not routed; runs/024). The flow keeps the first two.
-- **Liberty views against flat timing.** The views' check arcs now carry
-  the share of the 5% derates that `write_timing_model` leaves out, and
-  every input reads within 1.5 ps of flat timing at SS and FF (up to 42.9
-  ps short in run 027). `noc_in_ready` and `noc_out_valid` still read late
-  at FF (+68.3 and +10.6 ps in run 030), because a view keeps one arc per
-  edge, from the latest register path; two trials in the fast session
-  moved neither (runs/029). Every other output is within 6.1 ps, and the
-  integration manual asks the top to time exactly those two ports flat.
-  Release 1.0's views were written with `set_load` and without the shares,
-  so their inputs and outputs read up to 49.8 ps off (runs/025).
+- **Liberty views against flat timing.** Closed in the flow at the head of
+  `main`. The views' check arcs carry the share of the 5% derates that
+  `write_timing_model` leaves out, and a min library at each corner carries
+  the earliest clock-to-output arcs, where `write_timing_model` keeps only the
+  latest register path into a pin (75.6 ps later than the earliest at
+  `noc_in_ready` at FF). Every interface reads within 2.3 ps of flat timing
+  at SS and FF, for max and for min analysis (run 033, runs/032). Release
+  1.0's views were written with `set_load`, without the shares and without
+  min libraries, so their inputs and outputs read up to 49.8 ps off
+  (runs/025), and the integration manual asks a top that uses them to time
+  the block flat.
 - The 28 SRAM supply pins have no `pg_pin` in the macros' Liberty, so the
   power netlist connects them by name only.
 - The planned feedthrough floorplan of runs 014 and 016 (pins spread down
@@ -268,10 +279,13 @@ buildable with `make signoff` from a clean clone of it.
 Release 1.1, with the NoC port registers at the pins, has not been made. Its
 candidates failed the sign-off: run 025 (commit 1606ec0) on the clock slew
 at TT, run 027 (the flow of f4b62e7, resumed at the routed-block stage
-from a clean clone of 6b6687c) on two data pins' slew at SS, and run 030
+from a clean clone of 6b6687c) on two data pins' slew at SS, run 030
 (a clean clone of 1c3b215, in one piece) ended `SIGNOFF OPEN` on 21 data
-pins' slew at SS, with hold at +10.0 ps and setup at +27.0 ps, and the
-targets for the core clock's spread, the entries' clock against
-port_data's and two handshake outputs' Liberty arcs missed (Open items). No
-`signoff run --release` was made on any of them, and runs/signoff.csv
-keeps run 023's figures.
+pins' slew at SS, with hold at +10.0 ps and setup at +27.0 ps, and run 032
+(a clean clone of 591e8e5) stopped in the routed-block patch when the router
+crashed; its swapped block, taken to sign-off by hand in run 033, ended
+`SIGNOFF FAIL` on two data pins' slew at SS with hold at +3.9 ps. The
+targets for the core clock's spread and the entries' clock against
+port_data's are missed on all of them (Open items). No `signoff run
+--release` was made on any of them, and runs/signoff.csv keeps run 023's
+figures.

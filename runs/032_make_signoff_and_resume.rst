@@ -137,6 +137,32 @@ buffers, 1,672 tree buffers, 2,010 hold delay cells and 6,999 repair buffers
 runs/033_worst_paths.txt the worst setup and hold path of each mode and
 corner.
 
+Run 034: the patch without the BUFx6f
+--------------------------------------
+
+A trial on a copy of run 032's swapped block (folder of its own, from 23:07
+UTC, at 8 threads) ran the patch stage of commit 42a3817 with only the OR3x2
+in its resize list and the same three delay cells. Its first attempt stopped
+on the same pin without an access point. The second went from 41 violations
+to 5 and stayed there::
+
+    eco_hold: attempt 2 ended with 5 violations, 2 nets rerouted, 1 delay cells moved by 1.08 um
+
+Four are between ``_61354_``, the net of ``u_ingress.g_entry[6].entry[52]``,
+and the delay cell net in front of ``u_ingress.g_entry[4].entry[52]``'s scan
+input, at (103.7, 75.1) um, and one is an M4 short between ``_01164_`` and
+``_63894_`` 4 um away, nets that the patch does not change. These are the
+violations that run 032's patch had beside its 18 on and around the BUFx6f's
+net, and the five of run 027 stood beside the same scan input. So in three
+routed blocks the one patch pin that does not route is this scan input, and
+the 74-pin net added 18 more in run 032. The
+third attempt, after the cell had moved 1.08 um, ended with the same five,
+and the stage then took out the delay cells in front of that scan input.
+The fourth attempt was at 30 violations in its first iteration when the
+trial was stopped at 00:28 UTC for the end of the session, so whether the
+five clear without those cells was not seen, and no finish or sign-off was
+run on it.
+
 Views with min libraries
 ------------------------
 

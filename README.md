@@ -216,8 +216,13 @@ a link to a cache folder.
   (runs/032). The stage now passes the swapped block on when a patch session
   stops (commit 42a3817), but that block misses: in run 033 the OR3x1's
   3-pin net reads 335.3 ps at SS, and hold is +3.9 ps against the aim of
-  8 ps. The next step is to keep such nets under the limit before detailed
-  routing, or to drop only the resize whose net does not route. The global
+  8 ps. A trial without the BUFx6f resize (run 034) left only the five
+  violations that runs 027 and 032 also had beside the delay cells of one
+  scan input, `u_ingress.g_entry[4].entry[52]`'s, through two attempts; it
+  was stopped in the attempt without those cells at the end of the session. The next steps are to
+  keep high-fanout nets under the slew limit before detailed routing, to
+  drop only a resize whose net does not route, and to fix that scan input's
+  hold without a delay cell beside it. The global
   route's repair read -15.1 ps in runs 027 and 032 and -5.1 ps in run 030,
   from byte-identical placements at the same thread count; the cause was not
   traced. CI took 1,959 s on the landing of 7548487 against the 1,610 s of

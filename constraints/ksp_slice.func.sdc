@@ -78,7 +78,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$fab_outside 0 [get_ports rst_fab_n]
 set_input_delay {*}$ring_outside 0 [get_ports rst_ring_n]
-# each reset input is asynchronous and meets only its synchronizer and the handshake outputs it forces low (noc_in_ready, noc_out_valid, ring_out_valid), so it is bounded by one period of its own clock
+# each reset input is asynchronous and meets only its synchronizer and the handshake gates it forces low (the outputs noc_in_ready, noc_out_valid and ring_out_valid, and noc_in_valid, noc_out_ready and ring_in_valid on their way in), so it is bounded by one period of its own clock
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_fab_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]

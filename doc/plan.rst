@@ -388,7 +388,9 @@ synchronous reset, because the kit's scan flip-flops have no reset pin. The
 synchronized reset is ORed into every clock-gate enable, so gated registers
 see reset edges too. ``noc_in_ready``, ``noc_out_valid`` and
 ``ring_out_valid`` are ANDed with their domain's reset input, so they fall as
-soon as the reset input is asserted.
+soon as the reset input is asserted. ``noc_in_valid``, ``noc_out_ready`` and
+``ring_in_valid`` are ANDed with it on their way into the units, so no
+transfer is taken while the logic behind the port is in reset.
 
 Minimum reset lengths
 ---------------------

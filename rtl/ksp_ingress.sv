@@ -176,10 +176,13 @@ module ksp_ingress (
   end
 
   // plane boundary
-  // Row 63 that ends without last is only seen to end at the next header. If
-  // hold is set by then, that header is parked in the port register until
-  // hold is released, so it is still processed after the boundary.
-  assign boundary_next = (rows_next == 6'd0) & !in_packet_next & !tail_next;
+  // The plane ends when row 63's pencil ends: at its 17th beat, whether or
+  // not that beat carries last, or at a header that cuts it short. A header
+  // accepted under hold after row 63 began (one that cuts it short, or one
+  // that follows its 17th beat in the cycle that hold takes effect) is parked
+  // in the port register until hold is released, so it is still processed
+  // after the boundary.
+  assign boundary_next = (rows_next == 6'd0) & !in_packet_next;
   assign park = in_header & hold & (rows == 6'd0) & (in_packet | tail);
   assign parked_next = park | (parked & hold);
 

@@ -150,7 +150,9 @@ module ksp_ring_registers (
   // core-to-ring refresh
   // The acknowledge synchronizer is not reset with the core, so a refresh
   // that was in flight at the reset is still acknowledged before the
-  // snapshot changes again.
+  // snapshot changes again. While the ring side is in reset its acknowledge
+  // stands at 0, so the request is cleared and the snapshot retaken in every
+  // cycle, and the first refresh after the ring reset carries present values.
   ksp_sync u_refresh_ack_sync (
     .clk      (clk),
     .reset    (1'b0),
@@ -161,14 +163,14 @@ module ksp_ring_registers (
   assign launch = ack_sync == refresh_request;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset | ring_in_reset)
       refresh_request <= 1'b0;
     else if (launch)
       refresh_request <= !refresh_request;
   end
 
   always_ff @(posedge clk) begin
-    if (launch & !reset)
+    if ((launch | ring_in_reset) & !reset)
       snapshot <= {packet_error_flag, table_error, holding, drained, pencils_in, pencils_out, stalls};
   end
 

@@ -139,7 +139,8 @@ module ksp_slice #(
 
   // handshakes fall with the reset inputs
   // The units see the same gated handshakes as the pins, so no beat moves on
-  // one side only in the cycles before the synchronized reset arrives.
+  // one side only in the cycles before the synchronized reset arrives, and no
+  // ring word is taken while the ring reset input is low.
   assign noc_in_ready = ingress_ready & rst_core_n;
   assign noc_out_valid = egress_valid & rst_core_n;
   assign ring_out_valid = node_valid & rst_ring_n;
@@ -296,7 +297,7 @@ module ksp_slice #(
     .clk_core        (clk_core),
     .core_reset      (core_reset),
     .scan_mode       (scan_mode),
-    .ring_in_valid   (ring_in_valid),
+    .ring_in_valid   (ring_in_valid & rst_ring_n),
     .ring_in_data    (ring_in_data),
     .ring_in_first   (ring_in_first),
     .ring_out_valid  (node_valid),

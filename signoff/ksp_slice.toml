@@ -83,3 +83,8 @@ reason = "each domain's synchronized reset level passed into the other domain's 
 scheme = "other"
 from = ["rst_core_n"]
 reason = "the raw core reset also masks noc_in_valid and noc_out_ready as it asserts, so that no beat moves while the logic behind the port is in reset; every register it reaches is cleared by the synchronized reset in the next two cycles, and at release the synchronized reset still holds them for two cycles"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ring_n"]
+reason = "the raw ring reset also masks ring_in_valid as it asserts, so that no ring word is taken while the ring node is in reset; every register it reaches is cleared by the synchronized ring reset in the next two clk_ring cycles, and at release the synchronized reset still holds them for two cycles"

@@ -50,7 +50,9 @@ NoC streams
 ===========
 
 Both streams are valid/ready: a beat moves in a cycle where valid and ready
-are both 1. A packet is one pencil: a header beat with ``first`` and 16 data
+are both 1. Once ``noc_out_valid`` is 1, it stays 1 with the beat unchanged
+until the beat moves, except in a core reset. An ingress source may change
+or withdraw a beat that has not moved. A packet is one pencil: a header beat with ``first`` and 16 data
 beats, with ``last`` on the 17th beat. ``first`` lets a receiver find the
 start of a packet again after it has lost part of one, for example through
 a reset on either side.
@@ -91,13 +93,14 @@ A packet of the wrong length is repaired, counted and flagged:
 
 * ``last`` on a beat before the 17th ends the pencil there, and the missing
   samples are zero. A header with ``last`` gives a pencil of zeros.
-* A beat with ``first`` before the 17th beat ends the pencil there in the same
+* A beat with ``first`` at or before the 17th beat ends the pencil there in the same
   way, and that beat is the header of the next packet.
 * If the 17th beat does not carry ``last``, the pencil ends there. Every beat
   up to and including the next beat with ``last`` is accepted and dropped,
   unless a beat with ``first`` comes earlier, which is the next header.
 * A beat without ``first`` where a header is due is accepted and dropped, and
-  so is every beat after it up to the next beat with ``first``.
+  so is every beat after it up to the next beat with ``first``. These beats
+  are not counted.
 
 Each case sets the sticky bit ``packet_error`` (register STATUS). The repaired
 pencil is processed as any other.
@@ -172,21 +175,23 @@ one is ignored.
 Register map
 ------------
 
-======= =========== ====== ===========================================================
+======= =========== ====== =================================================================================
 Address Name        Access Contents
-======= =========== ====== ===========================================================
+======= =========== ====== =================================================================================
 0x00    ID          r      0x4B535001
 0x01    CONTROL     rw     [0] hold: stop taking packets at the next plane boundary
 0x02    STATUS      r      [0] drained, [1] holding, [2] table_error, [3] packet_error
 0x03    CLEAR       w      writing 1 to bit 2 or 3 clears that STATUS bit; reads 0
-0x04    PENCILS_IN  r      packets accepted at ingress, 32-bit count
+0x04    PENCILS_IN  r      headers accepted at ingress (pencils begun, repaired ones included), 32-bit count
 0x05    PENCILS_OUT r      packets sent at egress, 32-bit count
 0x06    STALLS      r      bank-conflict cycles, 32-bit count
 0x07    RING_STATUS rw     [0] overrun (write 1 to clear), [1] core in reset (read only)
 0x10-1F SET0-SET15  rw     [3:0] signed set exponent, [4] odd
 0x20-27 STAGE0-7    w      table staging word: STAGEi is bits [32i+31:32i]; reads 0
 0x28    TABLE       w      [5:0] table word address, [8] 0 twiddle, 1 coefficient; reads 0
-======= =========== ====== ===========================================================
+======= =========== ====== =================================================================================
+
+Bits that the table does not list read 0, and writes to them are ignored.
 
 ID and RING_STATUS are ring-side registers. CONTROL and SET are held on the
 ring side and copied to the core. STATUS, PENCILS_IN, PENCILS_OUT and STALLS
@@ -199,14 +204,17 @@ A write to CONTROL, CLEAR, SET, STAGE or TABLE starts a ring-to-core transfer
 (a toggle handshake through two synchronizers). It reaches the core a few
 cycles later, in the order written. A second such write that arrives while a
 transfer is still in flight is dropped and sets RING_STATUS overrun. A ring
-controller must therefore leave at least 4 ``clk_ring`` cycles between
-them. A write while the core is in reset is dropped without an error, and
+controller must therefore send the data words of two such writes at least 4
+``clk_ring`` cycles apart (edges n and n+4). A write while the core is in reset is dropped without an error, and
 RING_STATUS bit 1 shows the reset. The ring-side copies of CONTROL and SET
 change only when the transfer is started.
 
 A TABLE write copies the 256-bit staging word into the named word of the
 twiddle or coefficient table if STATUS drained is 1. Otherwise it is dropped
 and sets ``table_error``.
+
+Each pencil uses the SET register of its set as it stands when its middle
+pass starts, so a SET write reaches each pencil whole and in processing order.
 
 Core-to-ring reads
 ------------------
@@ -215,8 +223,8 @@ The core refreshes the shadows continuously through a toggle handshake, each
 refresh a snapshot of all four core registers taken in one core cycle. A read
 returns the last completed refresh, so a counter that changes is seen at some
 value it held in the last few ring cycles, and the four registers of one
-refresh are consistent with each other. While the core is in reset, and until
-the first refresh after it, reads return the reset values (zero).
+refresh are consistent with each other. While the core or the ring side is in
+reset, and until the first refresh after it, reads return the reset values (zero).
 
 Hold and drain
 --------------
@@ -224,11 +232,15 @@ Hold and drain
 Setting CONTROL hold makes the ingress stop accepting at the next plane
 boundary: after the last beat of row 63, or at once when no row of a plane
 has been accepted since the last one ended. No row of a plane is therefore
-processed before a table change and another row after it. STATUS holding is 1
+processed before a table change and another row after it. A header that cuts
+row 63 short is accepted. Under hold it waits in the ingress until hold is
+released. If it was accepted before hold took effect, its plane has begun,
+and the ingress stops at that plane's end. STATUS holding is 1
 from the cycle in which the last row of the plane is complete in the pair
-buffer (a few cycles after its last beat) until hold is released. The sequencer goes on loading every pair that is ready
-(the x pairs of the last plane, then its y pairs), and drained is 1 once no
-pair is ready, no pencil is resident in the engine and no event is in flight.
+buffer (a few cycles after its last beat, or, for a row completed with
+zeros, once the pair buffer has room for them) until hold is released. The sequencer goes on loading every pair that is ready
+(the x pairs of the last plane, then its y pairs), and drained is 1 once holding is
+1, no pair is ready, no pencil is resident in the engine and no event is in flight.
 The corner-turn then holds no row that is still to be read. Drained is 0
 while hold is 0, so a table is written only under hold and no packet can race
 the write. Egress keeps sending while held. A source that stops in the middle
@@ -290,6 +302,7 @@ all together     All of the above. After release the slice is idle, the ring sid
 ================ =================================================================
 
 The first cycle after a reset ends may carry a transfer: ``noc_in_ready``
-rises in the first cycle after the core's synchronized reset falls, and the
-ring node forwards and decodes the first ring command after its own reset
-ends.
+rises in the first cycle after the core's synchronized reset falls. A beat
+can first move at the third ``clk_core`` edge after ``rst_core_n`` rises. The
+ring node decodes and forwards words from the third ``clk_ring`` edge after
+``rst_ring_n`` rises.

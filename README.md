@@ -58,10 +58,18 @@ stays the released block.
 ## RTL freeze
 
 The RTL is frozen with this outline (the KSP slice specification, section
-Outline). It was frozen at commit 03b445b and changed once since, in commit
-8486d45, for the `rtl` check of the first sign-off run: the row exponent
-store's rings became packed arrays, with the same logic (specification,
-section RTL freeze).
+Outline). It was frozen at commit 03b445b and changed twice since. Commit
+8486d45, for the `rtl` check of the first sign-off run, made the row
+exponent store's rings packed arrays, with the same logic (specification,
+section RTL freeze). Commit 066f007 mends three cases in which the ports broke
+the interface specification, each shown by a testbench run that failed
+before it:
+
+| Case | Rule (interface specification) | Change |
+|---|---|---|
+| Row 63 whose 17th beat lacks `last`, under hold | Hold and drain: the ingress stops after the last beat of row 63 | the plane boundary no longer waits for the dropped tail of the packet (`ksp_ingress`) |
+| First shadow refresh after a ring reset | Core-to-ring reads: a read returns a value of the last few ring cycles | the core clears its refresh request and retakes the snapshot while the ring side is in reset (`ksp_ring_registers`) |
+| Ring word in the first edge of a ring reset | Resets: words on the ring are lost | `ring_in_valid` is ANDed with `rst_ring_n` (`ksp_slice`) |
 
 | Figure | Value |
 |---|---|

@@ -76,9 +76,9 @@
       "+test=malformed,hold_repair",
       "+test=gaps,pause_pair +seed=5",
       "+test=ring,ring_back_to_back +seed=7",
-      "+test=hold,hold_mid_plane +seed=3",
+      "+test=hold,hold_mid_plane,hold_row63_open,hold_row63_idle +seed=3",
       "+test=reset_core,reset_core_packet +seed=13",
-      "+test=reset_ring,reset_ring_packet +seed=17",
+      "+test=reset_ring,reset_ring_packet,reset_ring_refresh,reset_ring_write +seed=17",
       "+test=reset_all +seed=19",
       "+test=hold_planes +seed=23"
     ]

@@ -16,6 +16,9 @@ module ksp_slice_tb;
   localparam int COUNTER_WINDOW = 8;
   localparam int DRAIN_READS = 1000;
   localparam int HANG_CYCLES = 60000;
+  localparam int DRAIN_CYCLES = 20000;
+  localparam int HOLDING_CYCLES = 200;
+  localparam int REFRESH_READS = 20;
   localparam int RESETS = 8;
   localparam int EPISODE_WORDS = 40;
 
@@ -286,6 +289,9 @@ module ksp_slice_tb;
   bit resume_armed = 1'b0;
   int resume_egress_beat = 0;
 
+  // first ingress beat that hold must keep out, -1 when none
+  int ingress_stop_beat = -1;
+
   function automatic string sample_text(input logic [127:0] beat, input int index);
     return $sformatf("(%0d, %0d)", $signed(beat[32 * index +: 16]), $signed(beat[32 * index + 16 +: 16]));
   endfunction
@@ -335,6 +341,9 @@ module ksp_slice_tb;
 
     // pencils as the repair rules form them
     if (noc_in_valid && noc_in_ready) begin
+      if (ingress_stop_beat >= 0 && ingress_next >= ingress_stop_beat)
+        fail($sformatf("ingress beat %0d taken under hold after the plane boundary at beat %0d", ingress_next,
+                       ingress_stop_beat));
       if (noc_in_first && noc_in_data[13:8] == 0) ingress_synced = 1'b1;
       if (ingress_synced && noc_in_first) begin
         packets_in_started++;
@@ -716,6 +725,16 @@ module ksp_slice_tb;
       if ((status & mask) == expected) return;
     end
     fail($sformatf("%s: STATUS is %h after %0d reads", what, status, reads));
+  endtask
+
+  task automatic wait_status_cycles(input logic [31:0] mask, input logic [31:0] expected, input int cycles,
+                                    input string what, output logic [31:0] status);
+    longint start;
+    start = core_cycle;
+    do ring_read(REG_STATUS, status);
+    while ((status & mask) != expected && core_cycle - start < cycles);
+    if ((status & mask) != expected)
+      fail($sformatf("%s: STATUS is %h after %0d core cycles", what, status, core_cycle - start));
   endtask
 
   task automatic wait_ring_status(input logic [31:0] expected, input int reads, input string what);
@@ -1825,6 +1844,178 @@ module ksp_slice_tb;
     ring_expect(REG_RING_STATUS, 32'h0, "RING_STATUS at the end");
   endtask
 
+  // hold set inside plane 0, whose row 63 ends at its 17th beat without last. The
+  // plane ends there, so the header of plane 1, offered in the next cycle, must wait
+  // for the release.
+  task automatic run_hold_row63_open();
+    logic [31:0] status;
+    int boundary;
+    power_on();
+    use_case("random");
+    if (case_planes < 2) fail("the random case needs two planes");
+    load_tables(1'b0);
+    boundary = 17 * 64;
+    ingress_beats[boundary - 1][128] = 1'b0;
+    set_stream_mode(0, 100, 0);
+    start_stream();
+
+    wait_packets_in(10);
+    ingress_stop_beat = boundary;
+    ring_write(REG_CONTROL, 32'h1);
+    if (packets_in_started > 40) fail($sformatf("hold written only after %0d rows", packets_in_started));
+    wait_ingress_beat(boundary, "plane 0 up to the 17th beat of row 63");
+    repeat (2) @(negedge clk_core);
+    if (noc_in_ready) fail("noc_in_ready is 1 two cycles after the open row 63 under hold");
+    if (!noc_in_valid || !noc_in_first) fail("the header of plane 1 is not offered after row 63");
+
+    wait_status_cycles(STATUS_HOLDING, STATUS_HOLDING, HOLDING_CYCLES, "holding after the open row 63", status);
+    if (packets_in_done != 64 || ingress_mid_packet) fail($sformatf("holding after %0d rows", packets_in_done));
+    wait_status_cycles(STATUS_DRAINED | STATUS_HOLDING, STATUS_DRAINED | STATUS_HOLDING, DRAIN_CYCLES,
+                       "drain after the open row 63", status);
+    wait_egress_packets(64, "plane 0 under hold");
+    wait_cycles(300);
+    if (egress_packet != 64 || egress_mid_packet || noc_in_ready || ingress_next != boundary)
+      fail($sformatf("under hold: %0d egress packets, %0d ingress beats, noc_in_ready %0d", egress_packet,
+                     ingress_next, noc_in_ready));
+    ring_expect(REG_PENCILS_IN, 32'd64, "PENCILS_IN under hold");
+
+    ingress_stop_beat = -1;
+    release_hold();
+    finish_stream(1'b1, 1'b0);
+  endtask
+
+  // the same open row 63, after which the source offers nothing until the slice is
+  // drained, and then the header of plane 1 under hold
+  task automatic run_hold_row63_idle();
+    logic [31:0] status;
+    int boundary;
+    longint start;
+    power_on();
+    use_case("random");
+    if (case_planes < 2) fail("the random case needs two planes");
+    load_tables(1'b0);
+    boundary = 17 * 64;
+    ingress_beats[boundary - 1][128] = 1'b0;
+    set_stream_mode(0, 100, 0);
+    @(negedge clk_core);
+    restart_stream(boundary);
+
+    wait_packets_in(10);
+    ring_write(REG_CONTROL, 32'h1);
+    if (packets_in_started > 40) fail($sformatf("hold written only after %0d rows", packets_in_started));
+    wait_ingress_beat(boundary, "plane 0 up to the 17th beat of row 63");
+    start = core_cycle;
+    repeat (2) @(negedge clk_core);
+    if (noc_in_ready) fail("noc_in_ready is 1 two cycles after the open row 63 under hold");
+
+    wait_status_cycles(STATUS_HOLDING, STATUS_HOLDING, HOLDING_CYCLES, "holding after the open row 63", status);
+    wait_status_cycles(STATUS_DRAINED | STATUS_HOLDING, STATUS_DRAINED | STATUS_HOLDING, DRAIN_CYCLES,
+                       "drain after the open row 63", status);
+    $display("holding and drained %0d core cycles after row 63", core_cycle - start);
+    wait_egress_packets(64, "plane 0 under hold");
+
+    ingress_stop_beat = boundary;
+    @(negedge clk_core);
+    ingress_limit = ingress_total;
+    wait_cycles(300);
+    if (noc_in_ready || ingress_next != boundary || egress_packet != 64 || egress_mid_packet)
+      fail($sformatf("under hold: %0d egress packets, %0d ingress beats, noc_in_ready %0d", egress_packet,
+                     ingress_next, noc_in_ready));
+
+    ingress_stop_beat = -1;
+    release_hold();
+    finish_stream(1'b1, 1'b0);
+  endtask
+
+  // a ring reset of 1 to 3 us while pencils leave, with the core running, and reads
+  // of PENCILS_OUT from the release on
+  task automatic run_reset_ring_refresh();
+    logic [31:0] value;
+    logic [31:0] previous;
+    int at_reset;
+    int release_edge;
+    int low;
+    int high;
+    power_on();
+    use_case("small");
+    load_tables(1'b0);
+    stream_repeats = 2;
+    set_stream_mode(0, 100, 0);
+    start_stream();
+
+    wait_egress_packets(20, "egress before the ring reset");
+    random_core_phase();
+    at_reset = packets_out_done;
+    rst_ring_n = 1'b0;
+    #(1000.0 + 0.1 * $urandom_range(20000, 0));
+    rst_ring_n = 1'b1;
+    release_edge = ring_edge;
+    if (packets_out_done == at_reset) fail("no pencil left during the ring reset");
+    ring_restart_check("long ring reset");
+
+    // zero is the reset value, and only the first refresh may take a few ring cycles
+    previous = 0;
+    for (int i = 0; i < REFRESH_READS; i++) begin
+      ring_read(REG_PENCILS_OUT, value);
+      low = history_out_done[(ring_data_edge - COUNTER_WINDOW) % 64];
+      high = packets_out_started;
+      if (value == 0 && previous == 0 && ring_data_edge - release_edge <= 2 * COUNTER_WINDOW) continue;
+      if (value < previous || int'(value) < low || int'(value) > high)
+        fail($sformatf("PENCILS_OUT reads %0d %0d ring cycles after the ring reset: previous %0d, sent %0d to %0d, %0d at the reset",
+                       value, ring_data_edge - release_edge, previous, low, high, at_reset));
+      previous = value;
+    end
+    if (packets_out_done >= egress_total / 17) fail("the stream ended before the reads after the ring reset");
+    $display("ring reset at %0d packets out, %0d when the reads ended", at_reset, previous);
+    finish_stream(1'b0, 1'b0);
+  endtask
+
+  // a ring reset that falls between a CONTROL write command and its data word, at
+  // several points of the ring cycle, must lose the write
+  task automatic run_reset_ring_write();
+    real offsets [6] = '{0.3, 2.0, 4.0, 6.0, 8.0, 9.7};
+    logic [31:0] status;
+    power_on();
+    use_case("small");
+    load_tables(1'b0);
+    expect_status_flags(0, "before the ring resets");
+
+    foreach (offsets[i]) begin
+      transfer_spacing_wait();
+      ring_tolerant = 1'b1;
+      ring_phase();
+      ring_in_valid = 1'b1;
+      ring_in_first = 1'b1;
+      ring_in_data = {8'd0, 1'b1, 15'd0, REG_CONTROL};
+      @(posedge clk_ring);
+      ring_reset_delay = offsets[i];
+      -> ring_reset_request;
+      #1.0;
+      ring_in_first = 1'b0;
+      ring_in_data = 32'h1;
+      ring_phase();
+      ring_in_valid = 1'b0;
+      ring_in_data = $urandom;
+      if (rst_ring_n) fail("rst_ring_n rose before the data word was taken");
+      wait (rst_ring_n);
+      ring_restart_check($sformatf("ring reset %0.1f ns after a CONTROL command", offsets[i]));
+
+      ring_expect(REG_CONTROL, 32'h0, "CONTROL after a ring reset before its data word");
+      ring_expect(REG_RING_STATUS, 32'h0, "RING_STATUS after a ring reset before a data word");
+      repeat (10) ring_phase();
+      repeat (3) begin
+        ring_read(REG_STATUS, status);
+        if (status != 0)
+          fail($sformatf("STATUS is %h after a ring reset %0.1f ns after a CONTROL command", status, offsets[i]));
+      end
+      @(negedge clk_core);
+      if (!noc_in_ready) fail($sformatf("noc_in_ready is 0 after a ring reset %0.1f ns after a CONTROL command", offsets[i]));
+    end
+
+    start_stream();
+    finish_stream(1'b0, 1'b0);
+  endtask
+
   // each run in its own process keeps the compiled code small
   event run_start;
   bit run_done = 1'b0;
@@ -1858,7 +2049,8 @@ module ksp_slice_tb;
       if (!(run_names[i] inside {"workload", "random", "fullscale", "derivative", "malformed", "gaps", "ring", "hold",
                                  "hold_planes", "reset_core", "reset_ring", "reset_all", "growth8", "unity",
                                  "reset_core_packet", "reset_ring_packet", "hold_mid_plane", "pause_pair",
-                                 "ring_back_to_back", "hold_repair"}))
+                                 "ring_back_to_back", "hold_repair", "hold_row63_open", "hold_row63_idle",
+                                 "reset_ring_refresh", "reset_ring_write"}))
         fail({"unknown test ", run_names[i]});
     #0;
     foreach (run_names[i]) begin
@@ -1892,5 +2084,9 @@ module ksp_slice_tb;
   always @(run_start) if (run_name == "pause_pair") begin run_pause_pair(); run_done = 1'b1; end
   always @(run_start) if (run_name == "ring_back_to_back") begin run_ring_back_to_back(); run_done = 1'b1; end
   always @(run_start) if (run_name == "hold_repair") begin run_hold_repair(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "hold_row63_open") begin run_hold_row63_open(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "hold_row63_idle") begin run_hold_row63_idle(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "reset_ring_refresh") begin run_reset_ring_refresh(); run_done = 1'b1; end
+  always @(run_start) if (run_name == "reset_ring_write") begin run_reset_ring_write(); run_done = 1'b1; end
 
 endmodule

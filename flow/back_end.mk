@@ -29,6 +29,7 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(BACK_END_TCL)
 eco: $(BUILD)/5_eco.odb
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_hold.tcl $(BACK_END_TCL)
+	@rm -f $(BUILD)/5_eco_hold_dropped.txt
 	$(call run,$(OPENROAD) flow/eco.tcl,5_eco)
 	@grep "^eco:" $(LOGS)/5_eco.log
 	@# a patch session that stops is handled as a patch that is not kept: in run 032 the detailed router crashed

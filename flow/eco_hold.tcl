@@ -31,6 +31,14 @@ set delay_cells [expr {$eco_delay_cells && (![info exists ::env(ECO_HOLD_CELLS)]
 set stage [expr {$delay_cells ? "5_eco_hold" : "5_eco_resize"}]
 if {!$delay_cells} {
     set names {}
+    # drivers that took their own cells back in the patch are not resized again
+    if {[file exists $build/5_eco_hold_dropped.txt]} {
+        set stream [open $build/5_eco_hold_dropped.txt]
+        foreach name [split [read $stream] \n] {
+            dict unset resize $name
+        }
+        close $stream
+    }
 }
 if {!$eco_delay_cells || !$eco_resize} {
     set resize {}
@@ -83,11 +91,13 @@ dict for {name count} $names {
     $iterm connect $net
 }
 set resized 0
+set resized_from {}
 dict for {name master_name} $resize {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     require {$inst ne "NULL"} "no instance $name"
     set master [[ord::get_db] findMaster $master_name]
     require {$master ne "NULL"} "no $master_name in the libraries"
+    dict set resized_from $name [list $inst [$inst getMaster]]
     $inst swapMaster $master
     incr resized
 }
@@ -161,6 +171,8 @@ proc drc_nets {file} {
 set violations -1
 set first_location {}
 set dropped {}
+set named_resized {}
+set reverted {}
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     set route [list detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1]
     if {![catch {tee -variable route_log $route} message]} {
@@ -168,8 +180,8 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
         if {$violations == 0 || $attempt == $eco_route_attempts} {
             break
         }
-        # violations that stay after a pin's cells were taken out do not come from the cells
-        if {[llength $dropped]} {
+        # violations that stay after a pin's cells or a driver's resize were taken out do not come from them
+        if {[llength $dropped] || [llength $reverted]} {
             break
         }
         # a delay cell on a net that a violation names moves along its row, from where it was first placed, before
@@ -221,6 +233,31 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
             puts "eco_hold: delay cells in front of $name taken out after attempt $attempt, the pin keeps its own net"
         }
         set moved [lmap pair $kept {expr {[lindex $pair 1] in $dropped_now ? [continue] : [lindex $pair 0]}}]
+        # a resized driver whose nets a violation names after they were routed again once takes its own cell back,
+        # and its nets are routed again: in run 032 the 74-pin net of a BUFx5 resized to BUFx6f stood at 11
+        # violations at its load pins through two attempts, and the patch was not kept
+        set reverted_now {}
+        dict for {name original} $resized_from {
+            if {$name in $reverted} continue
+            lassign $original inst master
+            set hit 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getName] in $named} {
+                    set hit 1
+                }
+            }
+            if {!$hit} continue
+            if {[dict exists $named_resized $name]} {
+                $inst swapMaster $master
+                reroute_nets [list $inst]
+                lappend reverted_now $name
+                lappend reverted $name
+                puts "eco_hold: $name takes [$master getName] back after attempt $attempt, its nets are routed again"
+            } else {
+                dict set named_resized $name 1
+            }
+        }
         set named [lmap name $named {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}]
         set step 0
         if {[llength $moved]} {
@@ -257,7 +294,8 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
             }
         }
         global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
-        require {$taken > 0 || [llength $moved] || [llength $dropped_now]} "$violations router violations name no net to route again"
+        require {$taken > 0 || [llength $moved] || [llength $dropped_now] || [llength $reverted_now]} \
+            "$violations router violations name no net to route again"
         puts "eco_hold: attempt $attempt ended with $violations violations, $taken nets rerouted,\
             [llength $moved] delay cells moved by [format %.2f [microns [expr {abs($step)}]]] um"
         continue
@@ -275,7 +313,7 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     require {$attempt < $eco_route_attempts} "detailed route still stops after $attempt attempts"
 }
 set stream [open $build/5_eco_hold_dropped.txt w]
-puts $stream [join $dropped \n]
+puts $stream [join [concat $dropped $reverted] \n]
 close $stream
 # a patch that the router leaves with violations is not kept: the swapped block, whose wires stand as routed, is
 # passed on without delay cells, and its hold is what the swaps gave. On run 027's block the same five violations
@@ -288,5 +326,6 @@ if {$violations != 0} {
 }
 check_antennas -report_file $reports/${stage}_antennas.txt
 write_db $build/5_eco.odb
-puts "eco_hold: [expr {$index - [tcl::mathop::+ 0 {*}[lmap name $dropped {llength [dict get $chain_cells $name]}]]}] delay cells and $resized\
-    resized drivers routed in $attempt attempt(s), [llength $dropped] pins without their cells, $violations router violations remain"
+puts "eco_hold: [expr {$index - [tcl::mathop::+ 0 {*}[lmap name $dropped {llength [dict get $chain_cells $name]}]]}] delay cells and\
+    [expr {$resized - [llength $reverted]}] resized drivers routed in $attempt attempt(s), [llength $dropped] pins without their cells,\
+    [llength $reverted] drivers back on their own cells, $violations router violations remain"

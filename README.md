@@ -55,6 +55,18 @@ The views are within 2.3 ps of flat timing at every interface, corner and
 side. signoff/pending lists each miss with its figure and cause. Release 1.0
 stays the released block.
 
+Commit 066f007 mends three cases in which the ports broke the interface
+specification (section RTL freeze). The mended RTL passes the bench with
+four new tests, coverage and mutants, and the flow's placement with its
+checks, but it has not been laid out to sign-off. Run 035, a `make signoff`
+from a clean clone of 066f007, was stopped as its routed-block patch
+started: the second global route, after the repair, sent one corner-turn net
+about 110 um round bank 4 through the crowded band above banks 3 and 4, and
+setup read -155.1 ps on that route, -196.4 ps on the routed block and
+-72.2 ps after the Vt swaps (runs/035). Release
+1.0 has the RTL from before the mends, so its ports break these three rules
+(Open items).
+
 ## RTL freeze
 
 The RTL is frozen with this outline (the KSP slice specification, section
@@ -103,8 +115,8 @@ power are estimates there.
 | Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | runs/023, bbc95c1 |
 | Feedthrough stage skew | within 5% of the fabric period | 20.4 ps at SS, 15.0 ps at FF (limit 50 ps) | runs/023, bbc95c1 |
 | Utilization | recorded | 52.28% at floorplan, 57.20% routed (cells and macros over the core) | runs/023, bbc95c1 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | runs/023, bbc95c1 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors | runs/023, bbc95c1 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches (the same with the mended RTL and its four bench tests, runs/035) | runs/023, bbc95c1 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors (the same with the mended RTL, runs/035) | runs/023, bbc95c1 |
 | Static IR drop | 3% per rail | 1.94% VDD, 1.88% VSS at 100.29 mW (estimate: macro power from Liberty) | runs/023, bbc95c1 |
 | Clock slew at TT | 60 ps | 50.7 ps worst (74.979 ps, 8 pins over, in runs/025; 50.7 ps in runs/027) | runs/023, bbc95c1 |
 | Data slew at SS | 320 ps | 0 pins over, worst 301 ps (4 pins over, worst 338 ps, in runs/021; 2 over, worst 335.3 ps, in runs/027; 21 over, worst 327.8 ps, in runs/030; 2 over, worst 335.3 ps, in runs/033) | runs/023, bbc95c1 |
@@ -189,6 +201,19 @@ and `make model-report` the schedule report. Builds go to build/, which may be
 a link to a cache folder.
 
 ## Open items
+
+- **RTL mends not laid out.** The block of release 1.0 has the RTL from
+  before commit 066f007. A top that uses it must not rely on hold taking
+  effect after a row 63 whose 17th beat lacks `last` (hold and drained then
+  wait for the next beat), must discard the first PENCILS_OUT and STATUS
+  reads after a ring reset, and must take a ring write whose data word
+  arrives in the first ring edge of a ring reset as possibly applied in the
+  core. The mended RTL stopped in run 035 with setup at -72.2 ps after the
+  routed block's Vt swaps, after the second global route had taken a
+  corner-turn net round bank 4 (-155.1 ps on that route; runs/035). No slew
+  repair follows that route before detailed routing. The next steps are a
+  repair on that route, sizing first, and room for the corner-turn logic in
+  the band above banks 3 and 4.
 
 - **Timing margins.** Run 023 meets hold by 8.5 ps at FF, from
   `u_ingress.port_data[38]` into `u_ingress.g_entry[12].entry[38]`, and
@@ -303,3 +328,6 @@ targets for the core clock's spread and the entries' clock against
 port_data's are missed on all of them (Open items). No `signoff run
 --release` was made on any of them, and runs/signoff.csv keeps run 023's
 figures.
+
+The three interface cases that commit 066f007 mends are in release 1.0's
+RTL (Open items). The mended RTL has not been laid out to sign-off.

@@ -119,6 +119,26 @@ The next steps are a repair on the second global route (slew and setup,
 sizing first) before detailed routing, and room for the corner-turn logic in
 the band above banks 3 and 4.
 
+Trial: a repair on the second global route (run 036)
+-----------------------------------------------------
+
+A trial session read run 035's saved global route (5_1_grt.odb, after the
+repair and the second route), routed it globally again with the stage's
+settings at 8 threads, and repaired on that estimate, as the route stage
+does after its first route, with repair_timing limited to sizing::
+
+    trial: second route again, setup -117.3398050084069 ps (tns -6715.063199012248), hold -8.111289450322507 ps
+    trial: after repair_design, setup -117.3398050084069 ps (tns -6133.776178169979), hold -8.111289450322507 ps
+    trial: after sizing repair, setup 0.3903544170179843 ps (tns 0.0), hold -8.111289450322507 ps
+
+The route read -117.3 ps here against the stage's -155.1 ps, so the global
+route of the same database does not repeat exactly. repair_design fixed 90
+slew violations with 161 buffers and 26 resized cells, and the sizing repair
+resized 25 cells (18 to a larger drive, 7 to LVT). The new cells were not
+legalized or routed and hold was not repaired, so this shows only that one
+more repair on the second route's estimate recovers setup there. The
+script was a scratch file and is not in the flow.
+
 Routed-block patch
 ------------------
 
@@ -141,4 +161,4 @@ own checks did not run on the mended RTL's netlist. runs/signoff.csv keeps
 run 023's figures. The cause of the detour was read from the global route's
 guides of one net; the congestion map of the band above banks 3 and 4 was
 not examined beyond the route's overflow report, and no fix for it was
-tried.
+tried beyond the repair trial above.

@@ -33,3 +33,4 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 033,2026-12-26,23d4c78,"run 032's swapped block (without the patch) taken by hand through finish, GDS, views with min libraries, sign-off and the own checks",+25.3 (sign-off),0.0,+3.9 (sign-off FF),n/a,"0; routing DRC LVS pass; SIGNOFF FAIL (electrical: data slew 2 pins at SS, 335.3 ps); final-checks FAIL (clk_core spread 77.8 ps; entries 60.8 ps); views PASS (within 2.3 ps)",90461,13421 cells + 9139 macros,runs/032_make_signoff_and_resume.rst
 034,2026-12-26,42a3817,trial on a copy of run 032's swapped block: the routed-block patch with only the OR3x2 resize and the three delay cells (no BUFx6f),n/a,n/a,n/a,n/a,5 router violations after attempts 2 and 3 (beside the delay cells of u_ingress.g_entry[4].entry[52]/SI and one M4 short nearby); stopped in attempt 4 at the end of the session,n/a,n/a,runs/032_make_signoff_and_resume.rst
 035,2026-12-27,066f007,make signoff from a clean clone of the RTL mends (brought to b078f64 before the route stage); the second global route took a corner-turn net about 110 um round bank 4; stopped as the routed-block patch started,"-72.2 (routed-block swaps; -196.4 routed, -155.1 global route repaired)",-3109.3 (after swaps),+6.1 (routed-block swaps),0 (global route),0 after detailed routing (142 min); no GDS or sign-off,n/a,n/a,runs/035_rtl_mends_make_signoff.rst
+036,2026-12-27,b078f64,"trial on run 035's saved global route: routed globally again and repaired on that estimate (repair_design, then repair_timing sizing only); not legalized or routed",+0.4 (global route estimate; -117.3 before the repair),0.0,-8.1 (not repaired),n/a,n/a,n/a,n/a,runs/035_rtl_mends_make_signoff.rst

@@ -7,6 +7,28 @@ if {[info exists ::env(DROUTE_END_ITERATION)]} {
     set droute_end_iteration $::env(DROUTE_END_ITERATION)
 }
 
+proc route_globally {report} {
+    global congestion_iterations
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $report -allow_congestion -verbose
+    estimate_parasitics -global_routing
+}
+
+proc repair_global_route {setup_options} {
+    global route_slew_margin repair_cap_margin setup_margin repair_tns_percent
+    global hold_delay_cells route_hold_margin hold_buffer_percent
+    remember_placed
+    repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent {*}$setup_options
+    unset_dont_use $hold_delay_cells
+    if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+        puts "route: hold repair stopped, $message"
+    }
+    set_dont_use $hold_delay_cells
+    puts "route: [adopt_new_cells] repair cells placed in their fence"
+    detailed_placement
+    global_connect
+}
+
 set ::clock_tree_built 1
 read_built_checkpoint [expr {$from_global ? "$build/5_1_grt.odb" : "$build/4_cts.odb"}] $back_end_corners $func_sdc
 puts "route: [add_port_hold_margin $port_hold_margin] ports with $port_hold_margin ps of extra hold margin"
@@ -34,31 +56,22 @@ if {!$from_global} {
     # the residual overflow is left to the detailed router, and the congestion report is read before it is trusted
     puts "route: [add_macro_route_keepouts] routing keep-outs of $macro_route_keepout um on $macro_route_keepout_layers round the macros"
     pin_access
-    global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/5_congestion.rpt \
-        -allow_congestion -verbose
-    estimate_parasitics -global_routing
+    route_globally $reports/5_congestion.rpt
     puts "route: global, setup [worst_slack -max] ps (tns [total_negative_slack -max]), hold [worst_slack -min] ps"
 
     # repair on global-route parasitics
+    # the whole design is routed again after each repair, because the incremental route of the nets that
+    # legalization touched ran single-threaded for over half an hour without ending. The second route can take
+    # a net round a bank to clear the band above banks 3 and 4 (runs/035), so a sizing repair and a third
+    # route follow it.
     if {$route_repair_timing} {
-        remember_placed
-        repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin
-        repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-        unset_dont_use $hold_delay_cells
-        if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-            puts "route: hold repair stopped, $message"
-        }
-        set_dont_use $hold_delay_cells
-        puts "route: [adopt_new_cells] repair cells placed in their fence"
-        detailed_placement
-        global_connect
-
-        # the whole design is routed again, because the incremental route of the nets that legalization
-        # touched ran single-threaded for over half an hour without ending
-        global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/5_congestion_repair.rpt \
-            -allow_congestion -verbose
-        estimate_parasitics -global_routing
+        repair_global_route {}
+        route_globally $reports/5_congestion_repair.rpt
         puts "route: repaired, setup [worst_slack -max] ps (tns [total_negative_slack -max]), hold [worst_slack -min] ps"
+
+        repair_global_route {-skip_buffering -skip_gate_cloning}
+        route_globally $reports/5_congestion_resized.rpt
+        puts "route: resized, setup [worst_slack -max] ps (tns [total_negative_slack -max]), hold [worst_slack -min] ps"
     }
     check_placement -verbose -report_file_name $reports/5_route_check.txt
     write_db $build/5_1_grt.odb

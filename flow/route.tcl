@@ -8,9 +8,8 @@ if {[info exists ::env(DROUTE_END_ITERATION)]} {
 }
 
 proc route_globally {report} {
-    global congestion_iterations route_critical_nets_percent
-    global_route -congestion_iterations $congestion_iterations -critical_nets_percentage $route_critical_nets_percent \
-        -congestion_report_file $report -allow_congestion -verbose
+    global congestion_iterations
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $report -allow_congestion -verbose
     estimate_parasitics -global_routing
 }
 

@@ -50,9 +50,6 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # global route
 set layer_adjustment {M2 0.2 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 20
-# the worst 1% of nets by slack keep their routes through the congestion iterations, because those iterations took
-# a corner-turn net of 21 um half-perimeter about 110 um round bank 4 (runs/035, runs/037)
-set route_critical_nets_percent 1
 set route_repair_timing 1
 set route_hold_margin 10
 # the global-route estimate stood within 1.11 times the extracted slew for 90% of the pins in run 018 (up to 1.34

@@ -34,3 +34,7 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 034,2026-12-26,42a3817,trial on a copy of run 032's swapped block: the routed-block patch with only the OR3x2 resize and the three delay cells (no BUFx6f),n/a,n/a,n/a,n/a,5 router violations after attempts 2 and 3 (beside the delay cells of u_ingress.g_entry[4].entry[52]/SI and one M4 short nearby); stopped in attempt 4 at the end of the session,n/a,n/a,runs/032_make_signoff_and_resume.rst
 035,2026-12-27,066f007,make signoff from a clean clone of the RTL mends (brought to b078f64 before the route stage); the second global route took a corner-turn net about 110 um round bank 4; stopped as the routed-block patch started,"-72.2 (routed-block swaps; -196.4 routed, -155.1 global route repaired)",-3109.3 (after swaps),+6.1 (routed-block swaps),0 (global route),0 after detailed routing (142 min); no GDS or sign-off,n/a,n/a,runs/035_rtl_mends_make_signoff.rst
 036,2026-12-27,b078f64,"trial on run 035's saved global route: routed globally again and repaired on that estimate (repair_design, then repair_timing sizing only); not legalized or routed",+0.4 (global route estimate; -117.3 before the repair),0.0,-8.1 (not repaired),n/a,n/a,n/a,n/a,runs/035_rtl_mends_make_signoff.rst
+037,2026-12-27,06ef259,make signoff from a clean clone of 86f36f1 (brought to 06ef259 before the route stage): a sizing repair and a third global route after the second; stopped in the detailed route; the route stage then rerun to global route with critical nets 1% (a3413cb),-84.7 (third global route; -155.1 second; -226.5 with critical nets),-3975.5 (third global route),-14.7 (third global route; -2.5 with critical nets),2 (third global route; 32 with critical nets),n/a (stopped in the detailed route),n/a,n/a,runs/037_route_repairs.rst
+038,2026-12-27,b078f64,"trial on run 035's saved global route (scratch script with the commands that 06ef259 adds): routed again, the sizing repair and a third global route; not routed in detail",-11.6 (third global route; -117.3 second),-74.9,-8.7,30,n/a (30 pins over the slew limit on the estimate),n/a,n/a,runs/037_route_repairs.rst
+039,2026-12-27,b078f64,trial on run 037's third global route (scratch script): routed again with critical nets 1% chosen on the placement estimate,-119.0 (global route estimate),-6235.2,-8.8,30,n/a,n/a,n/a,runs/037_route_repairs.rst
+040,2026-12-27,dedbcd8,route stage to global route on run 037's tree with 9% of M4 and M6 kept for the detailed router (15% before); its detailed route then started in run 037's build folder,"-14.1 (third global route; -25.3 first, -138.0 second)",-58.8 (third global route),+2.2 (third global route),0 (all three global routes),n/a (detailed route running),n/a,n/a,runs/037_route_repairs.rst

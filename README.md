@@ -58,13 +58,16 @@ stays the released block.
 Commit 066f007 mends three cases in which the ports broke the interface
 specification (section RTL freeze). The mended RTL passes the bench with
 four new tests, coverage and mutants, and the flow's placement with its
-checks, but it has not been laid out to sign-off. Run 035, a `make signoff`
-from a clean clone of 066f007, was stopped as its routed-block patch
-started: the second global route, after the repair, sent one corner-turn net
-about 110 um round bank 4 through the crowded band above banks 3 and 4, and
-setup read -155.1 ps on that route, -196.4 ps on the routed block and
--72.2 ps after the Vt swaps (runs/035). Release
-1.0 has the RTL from before the mends, so its ports break these three rules
+checks, but it has not been laid out to sign-off. In run 035, a `make
+signoff` from a clean clone of 066f007, the second global route took one
+corner-turn net about 110 um round bank 4, and setup read -72.2 ps after the
+routed block's Vt swaps (runs/035). The route stage now repairs on the
+second global route too and routes a third time, and the global router
+keeps 9% of M4 and M6 instead of 15%. On run 037's tree (a clean clone of
+86f36f1) the third global route reads -14.1 ps of setup and +2.2 ps of hold
+with no overflow, against -84.7 ps without the layer change (runs/037).
+That route has not yet passed the detailed route and sign-off. Release 1.0
+has the RTL from before the mends, so its ports break these three rules
 (Open items).
 
 ## RTL freeze
@@ -172,7 +175,8 @@ commit 1606ec0 beside a flow run at 8 threads and 1,765 s on commit 1021eb3
 beside a sign-off run for most of its time (runs/025), CI took 1,959 s
 on the landing of 7548487, and a local `.ci/run` on a clean clone of 7cf4cbb
 passed in 1,663 s on an otherwise idle machine (1,922 s for 42a3817 beside a
-detailed-route trial at 8 threads). Placement is about 21.7 minutes of the critical
+detailed-route trial at 8 threads, 2,835 s for f9e5866 beside a global-route
+trial at 8 threads). Placement is about 21.7 minutes of the critical
 path, and the power grid's connectivity check (`make check-pdn`) runs
 beside it. `make signoff` builds the level from a clean build folder to
 GDS (`make ci-place cts route eco finish gds views`), runs `signoff run
@@ -209,11 +213,16 @@ a link to a cache folder.
   reads after a ring reset, and must take a ring write whose data word
   arrives in the first ring edge of a ring reset as possibly applied in the
   core. The mended RTL stopped in run 035 with setup at -72.2 ps after the
-  routed block's Vt swaps, after the second global route had taken a
-  corner-turn net round bank 4 (-155.1 ps on that route; runs/035). No slew
-  repair follows that route before detailed routing. The next steps are a
-  repair on that route, sizing first, and room for the corner-turn logic in
-  the band above banks 3 and 4.
+  routed block's Vt swaps, because the second global route had taken a
+  corner-turn net round bank 4 and no repair followed that route
+  (runs/035). In run 037 a sizing repair and a third route still read
+  -84.7 ps. Lane nets take the band above banks 3 and 4 (356 of the 600
+  nets with horizontal routes there had a feedthrough pin in run 035's
+  second route). With 9% of M4 and M6 kept for the detailed router instead
+  of 15%, the third route reads -14.1 ps with no overflow (run 040,
+  runs/037), and the flow now uses it. The route after the first repair
+  still reads -138.0 ps, for a cause not traced. The next step is a `make
+  signoff` of that flow from a clean clone.
 
 - **Timing margins.** Run 023 meets hold by 8.5 ps at FF, from
   `u_ingress.port_data[38]` into `u_ingress.g_entry[12].entry[38]`, and

@@ -890,9 +890,9 @@ sign-off run (run 008).
   the whole design again, then repairs slew, setup by sizing alone and hold
   on that second route, and routes a third time. In run 035 no repair
   followed the second route, which had taken a corner-turn net about 110 um
-  round bank 4 (runs/035). The later routes still take lane nets into the
-  band above banks 3 and 4, because the lane overflows at the east end of
-  the mid-span stage (runs/037).
+  round bank 4 (runs/035). The global router keeps 9% of M4 and M6 for the
+  detailed router, where 15% gave -84.7 ps on the third route and 9% gives
+  -14.1 ps (runs/037).
 * The repair on the routed block swaps cells between the RVT and LVT twins of
   one footprint, which changes no wire: LVT on failing setup paths at the
   extracted parasitics, RVT on failing hold paths where setup has 100 ps of

@@ -49,8 +49,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 
 # global route
 # at 15% on M4 and M6 the router warned that the adjustment should fall to 9% (GRT-0704), and its first and third
-# routes read -244.6 and -84.7 ps with lane nets in the band above banks 3 and 4; at 9% they read -25.3 and -14.1 ps
-# with no overflow (runs/037)
+# routes read -244.6 and -84.7 ps; at 9% they read -25.3 and -14.1 ps with no overflow (runs/037)
 set layer_adjustment {M2 0.2 M3 0.15 M4 0.09 M5 0.15 M6 0.09 M7 0.15}
 set congestion_iterations 20
 set route_repair_timing 1

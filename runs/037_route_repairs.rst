@@ -1,12 +1,12 @@
-Repairs on the later global routes of the mended RTL (runs 037 to 040)
+Repairs on the later global routes of the mended RTL (runs 037 to 041)
 =======================================================================
 
 In run 035 the route stage repaired the block on its first global route and
 then routed the whole design globally again, with no repair after that
 second route. The second route ended with an overflow of 10 and took a
 corner-turn net about 110 um round bank 4, so the detailed route started at
--155.1 ps (runs/035). These runs tried a repair after the second route and
-found the cause of the detours in the feedthrough lane.
+-155.1 ps (runs/035). These runs add a repair after the second route and
+give the global router more of M4 and M6.
 
 Run 037: make signoff with a sizing repair and a third global route
 -------------------------------------------------------------------
@@ -79,32 +79,12 @@ depends on small differences in the routes before it.
 Run 039: critical nets on run 037's third route
 -----------------------------------------------
 
-A trial session (a scratch script) read run 037's third global route and routed it once more
-with ``-critical_nets_percentage 1``. Setup read -119.0 ps, and the net of
-``c5735_`` still carried 28.5 fF of wire. That session's timing before the
-route was the placement estimate (+42.3 ps), on which the corner-turn paths
-are not among the worst 1%, so the trial shows only that the setting does
-not help when the critical nets are chosen on that estimate.
-
-Cause: the feedthrough lane spills into the band above banks 3 and 4
----------------------------------------------------------------------
-
-The global route's guides in run 035's saved route (after the second route)
-were counted over the band between the tops of banks 3 and 4 and the lane
-(x = 124 to 143 um, y = 127.2 to 133.4 um), on the horizontal layers. Of the
-600 nets with guides there, 356 have a pin on a feedthrough register or
-cell and 38 more a pin in another lane fence, against 206 nets of the logic
-outside the lane. Every congestion report since run 035 puts the overflow
-inside the lane, in the gcell column at x = 134.5 um (y = 137 to 155 um),
-at the east end of the mid-span stage's fence, where the 544 nets of the bus
-pass the stage's own pins.
-The first global route ends without overflow, and each route after a
-repair ends with an overflow of 2 to 32 at that place in the lane. The lane
-nets that cannot pass there take the band, and the corner-turn nets that
-start and end in the band go round a bank. After run 038's second route, 81
-of the 117 pins over the slew limit were in the feedthrough. The next fix
-belongs to the lane's routing capacity at the mid-span stage, not to the
-repair.
+A trial session (a scratch script) read run 037's third global route and
+routed it once more with ``-critical_nets_percentage 1``. Setup read
+-119.0 ps, and the net of ``c5735_`` still carried 28.5 fF of wire. That
+session's timing before the route was the placement estimate (+42.3 ps), so
+the critical nets were chosen on that estimate, and the trial shows only
+that the setting did not keep that net short then.
 
 Run 040: layer adjustment of M4 and M6
 --------------------------------------
@@ -115,8 +95,9 @@ detailed router, and every route of runs 035 and 037 warned::
     [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 9%
 
 M4 and M6 carry the lane's bus and stood at 38.5% and 25.1% of their capacity
-over the block after run 035's second route. The route stage was run on run 037's tree at 8 threads with
-``ROUTE_TO=global`` and 9% on M4 and M6, the other layers unchanged::
+over the block after run 035's second route. The route stage was run on
+run 037's tree at 8 threads with ``ROUTE_TO=global`` and 9% on M4 and M6,
+the other layers unchanged::
 
     route: global, setup -25.31241892878223 ps (tns -189.00814322570963), hold -9.417744399770497 ps
     route: repaired, setup -138.03047648950948 ps (tns -7305.387435311077), hold -3.1589175845883695 ps
@@ -134,13 +115,14 @@ wirelength, third               not read         1,005,352 um
 =============================== ================ ================
 
 The second route read -138.0 ps with no overflow at all, so the first
-repair's changes upset the route after it by more than the overflow shows.
-Their cause was not traced. The first repair inserted 118 slew buffers and
-208 hold buffers, the second 69 and 19. After the third route the worst
-path again runs from ``u_corner_turn.write_delay[2][2]`` into bank 3's write
-registers (-14.1 ps), and the next from the twiddle registers into
-multiplier 2 (-9.8 ps), which is where run 032's route stood before its Vt
-swaps took it to +25.3 ps. Commit dedbcd8 puts 9% into the flow.
+repair's changes upset the route after it by more than the overflow shows
+(run 041 below follows its worst path). The first repair inserted 118 slew
+buffers and 208 hold buffers, the second 69 and 19. After the third route
+the worst path again runs from ``u_corner_turn.write_delay[2][2]`` into bank
+3's write registers (-14.1 ps), and the next from the twiddle registers into
+multiplier 2 (-9.8 ps). Run 032's repaired global route had read -15.1 ps,
+and its routed block +25.3 ps after the Vt swaps. Commit dedbcd8 puts 9%
+into the flow.
 
 Its detailed route was started at 17:19 UTC in run 037's build folder, from
 the saved global route (``ROUTE_FROM=global``), after the trial's
@@ -148,12 +130,48 @@ the saved global route (``ROUTE_FROM=global``), after the trial's
 flow/settings_back_end.tcl given back a date before the tree's database,
 since only the route stage reads the layer adjustment.
 
+The band above banks 3 and 4 (run 041)
+--------------------------------------
+
+Run 041 repeated run 040's route stage on run 037's tree at 8 threads up to
+the second global route and saved it. It read -138.0 ps again, and its
+worst path passes the net of ``u_corner_turn.c5854_`` (AOI22x1, 27.4 fF,
+444 ps of slew at SS). The net runs from its driver at (136.0, 132.0) um to
+two loads 14.5 um to the west by way of M5 down over bank 3 to y = 84 um,
+along under banks 3 and 4 and back up east of bank 4::
+
+    guide M5 120.84 84.36 121.41 130.53
+    guide M4 125.97 72.39 143.07 72.96
+    guide M3 146.49 83.79 147.06 86.64
+
+The three cells stand where the tree stage left them, the repair adds 8
+cells to the band, and no obstruction but the banks' routing keep-outs lies
+there. The guides of the three routes were counted over the band between
+the tops of banks 3 and 4 and the lane (x = 124 to 143 um, y = 127.2 to
+133.4 um, so the lowest gcell row of the lane is included), on the
+horizontal layers:
+
+=============================== =========== ============ ============ ===========
+Route                           Feedthrough Other lane   Outside the  Setup
+                                pin         fence pin    lane
+=============================== =========== ============ ============ ===========
+run 035, second (15%)           356         38           206          -155.1 ps
+run 041, second (9%)            343         42           210          -138.0 ps
+run 040, third (9%)             363         37           213          -14.1 ps
+=============================== =========== ============ ============ ===========
+
+The band carries as many nets in the third route as in the second ones, so
+their number does not explain the detours, and the router's choice was not
+traced further. The overflow of runs 035 and 037 lay inside the lane, in the
+gcell column at x = 134.5 um (y = 137 to 155 um) at the east end of the
+mid-span stage's fence, and run 040's routes have none.
+
 What was not run
 ----------------
 
 No run here made a GDS, a view or a sign-off, and no ``signoff run
 --release``. The scan flush, the four-state reset simulation and the other
 own checks did not run on the mended RTL's netlist. runs/signoff.csv keeps
-run 023's figures. Each figure of runs 037 to 040 is one route at 8 threads
+run 023's figures. Each figure of runs 037 to 041 is one route at 8 threads
 (6 in the trials), and the routes after a repair have differed from one
 run to the next on the same database (runs 035 and 038).

@@ -216,12 +216,11 @@ a link to a cache folder.
   routed block's Vt swaps, because the second global route had taken a
   corner-turn net round bank 4 and no repair followed that route
   (runs/035). In run 037 a sizing repair and a third route still read
-  -84.7 ps. Lane nets take the band above banks 3 and 4 (356 of the 600
-  nets with horizontal routes there had a feedthrough pin in run 035's
-  second route). With 9% of M4 and M6 kept for the detailed router instead
-  of 15%, the third route reads -14.1 ps with no overflow (run 040,
-  runs/037), and the flow now uses it. The route after the first repair
-  still reads -138.0 ps, for a cause not traced. The next step is a `make
+  -84.7 ps. With 9% of M4 and M6 kept for the detailed router instead of
+  15%, the third route reads -14.1 ps with no overflow (run 040, runs/037),
+  and the flow now uses it. The route after the first repair still reads
+  -138.0 ps, because it takes a corner-turn net of the band above banks 3
+  and 4 round the banks, for a cause not traced. The next step is a `make
   signoff` of that flow from a clean clone.
 
 - **Timing margins.** Run 023 meets hold by 8.5 ps at FF, from

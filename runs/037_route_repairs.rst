@@ -128,7 +128,21 @@ Its detailed route was started at 17:19 UTC in run 037's build folder, from
 the saved global route (``ROUTE_FROM=global``), after the trial's
 5_1_grt.odb had been copied there; the clone was at commit dedbcd8, with
 flow/settings_back_end.tcl given back a date before the tree's database,
-since only the route stage reads the layer adjustment.
+since only the route stage reads the layer adjustment. It was stopped at
+19:12 UTC, for the end of the session, after 12 of its at most 20
+iterations, at 221 violations:
+
+=============================== =============== ===============
+Detailed route, violations      Run 035 (15%)   Run 040 (9%)
+=============================== =============== ===============
+after the first pass            37,028          35,669
+after iterations 1 and 2        6,523 / 5,174   7,337 / 6,116
+after iteration 8               0               640
+after iteration 12                              221
+=============================== =============== ===============
+
+Run 040 therefore has no routed-block figure, and whether 9% on M4 and M6
+leaves the detailed router room enough to end clean is not yet shown.
 
 The band above banks 3 and 4 (run 041)
 --------------------------------------

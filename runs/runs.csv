@@ -37,5 +37,5 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 037,2026-12-27,06ef259,make signoff from a clean clone of 86f36f1 (brought to 06ef259 before the route stage): a sizing repair and a third global route after the second; stopped in the detailed route; the route stage then rerun to global route with critical nets 1% (a3413cb),-84.7 (third global route; -155.1 second; -226.5 with critical nets),-3975.5 (third global route),-14.7 (third global route; -2.5 with critical nets),2 (third global route; 32 with critical nets),n/a (stopped in the detailed route),n/a,n/a,runs/037_route_repairs.rst
 038,2026-12-27,b078f64,"trial on run 035's saved global route (scratch script with the commands that 06ef259 adds): routed again, the sizing repair and a third global route; not routed in detail",-11.6 (third global route; -117.3 second),-74.9,-8.7,30,n/a (30 pins over the slew limit on the estimate),n/a,n/a,runs/037_route_repairs.rst
 039,2026-12-27,b078f64,trial on run 037's third global route (scratch script): routed again with critical nets 1% chosen on the placement estimate,-119.0 (global route estimate),-6235.2,-8.8,30,n/a,n/a,n/a,runs/037_route_repairs.rst
-040,2026-12-27,dedbcd8,route stage to global route on run 037's tree with 9% of M4 and M6 kept for the detailed router (15% before); its detailed route then started in run 037's build folder,"-14.1 (third global route; -25.3 first, -138.0 second)",-58.8 (third global route),+2.2 (third global route),0 (all three global routes),n/a (detailed route running),n/a,n/a,runs/037_route_repairs.rst
+040,2026-12-27,dedbcd8,route stage to global route on run 037's tree with 9% of M4 and M6 kept for the detailed router (15% before); its detailed route then ran in run 037's build folder and was stopped after 12 iterations,"-14.1 (third global route; -25.3 first, -138.0 second)",-58.8 (third global route),+2.2 (third global route),0 (all three global routes),"221 after 12 detailed-route iterations (35,669 after the first pass); stopped before it ended",n/a,n/a,runs/037_route_repairs.rst
 041,2026-12-27,dedbcd8,trial (the route stage with a scratch stop after the second global route) on run 037's tree with 9% of M4 and M6; saved to trace the second route's worst path,-138.0 (second global route),-7305.4,-3.2,0,n/a,n/a,n/a,runs/037_route_repairs.rst

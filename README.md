@@ -66,7 +66,8 @@ second global route too and routes a third time, and the global router
 keeps 9% of M4 and M6 instead of 15%. On run 037's tree (a clean clone of
 86f36f1) the third global route reads -14.1 ps of setup and +2.2 ps of hold
 with no overflow, against -84.7 ps without the layer change (runs/037).
-That route has not yet passed the detailed route and sign-off. Release 1.0
+Its detailed route had not ended clean when it was stopped, and no
+sign-off has run on it. Release 1.0
 has the RTL from before the mends, so its ports break these three rules
 (Open items).
 
@@ -220,8 +221,11 @@ a link to a cache folder.
   15%, the third route reads -14.1 ps with no overflow (run 040, runs/037),
   and the flow now uses it. The route after the first repair still reads
   -138.0 ps, because it takes a corner-turn net of the band above banks 3
-  and 4 round the banks, for a cause not traced. The next step is a `make
-  signoff` of that flow from a clean clone.
+  and 4 round the banks, for a cause not traced. The detailed route of run
+  040's global route stood at 221 violations after 12 iterations when it was
+  stopped (run 035's ended clean after 9), so whether the detailed router
+  has room enough at 9% is not yet shown. The next step is a `make signoff`
+  of that flow from a clean clone.
 
 - **Timing margins.** Run 023 meets hold by 8.5 ps at FF, from
   `u_ingress.port_data[38]` into `u_ingress.g_entry[12].entry[38]`, and

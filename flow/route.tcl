@@ -13,6 +13,27 @@ proc route_globally {report} {
     estimate_parasitics -global_routing
 }
 
+# the box between two fences that stand side by side, east and west, widened by margin um to both sides
+proc fence_gap {west east margin} {
+    set block [ord::get_db_block]
+    foreach name [list $west $east] {
+        set boxes($name) {}
+        foreach region [$block getRegions] {
+            if {[$region getName] eq $name} {
+                foreach box [$region getBoundaries] {
+                    lappend boxes($name) [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+                }
+            }
+        }
+        require {[llength $boxes($name)] == 1} "fence $name has [llength $boxes($name)] boxes, one expected"
+    }
+    lassign [lindex $boxes($west) 0] west_left west_bottom west_right west_top
+    lassign [lindex $boxes($east) 0] east_left east_bottom east_right east_top
+    require {$east_left >= $west_right} "fence $east does not stand east of $west"
+    return [list [expr {$west_right - $margin}] [expr {max($west_bottom, $east_bottom)}] \
+        [expr {$east_left + $margin}] [expr {min($west_top, $east_top)}]]
+}
+
 proc repair_global_route {setup_options} {
     global route_slew_margin repair_cap_margin setup_margin repair_tns_percent
     global hold_delay_cells route_hold_margin hold_buffer_percent
@@ -42,6 +63,11 @@ if {!$from_global} {
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    set strip [fence_gap ft_mid ring_node $strip_margin]
+    foreach {layer adjustment} $strip_adjustment {
+        set_global_routing_region_adjustment $strip -layer $layer -adjustment $adjustment
+    }
+    puts "route: strip between ft_mid and ring_node at {$strip} um, a further $strip_adjustment"
 
     # clock rules
     # the east end of the lane overflows, and the router then drops the trees' double spacing one net at a time,

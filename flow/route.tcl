@@ -13,25 +13,51 @@ proc route_globally {report} {
     estimate_parasitics -global_routing
 }
 
-# the box between two fences that stand side by side, east and west, widened by margin um to both sides
-proc fence_gap {west east margin} {
+# cells of the lane that serve one mid-stage register alone: a buffer or inverter that it drives, or whose only load
+# it is. The placer stands them in the 4 um of lane between the mid stage and the ring node, since the ring node's
+# fence bars their way east. They join the mid stage's fence beside their register and are legalized there.
+proc join_mid_stage {} {
     set block [ord::get_db_block]
-    foreach name [list $west $east] {
-        set boxes($name) {}
-        foreach region [$block getRegions] {
-            if {[$region getName] eq $name} {
-                foreach box [$region getBoundaries] {
-                    lappend boxes($name) [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-                }
+    set stage [$block findGroup ft_mid]
+    set lane [$block findGroup lane]
+    require {$stage ne "NULL" && $lane ne "NULL"} "the fences ft_mid and lane are missing"
+    set moves {}
+    foreach inst [$lane getInsts] {
+        set inputs {}
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isInputSignal]} {
+                lappend inputs $net
+            } elseif {[$iterm isOutputSignal]} {
+                lappend outputs $net
             }
         }
-        require {[llength $boxes($name)] == 1} "fence $name has [llength $boxes($name)] boxes, one expected"
+        if {[llength $inputs] != 1 || [llength $outputs] != 1 || [is_flop $inst]} continue
+        set register ""
+        set driver [[lindex $inputs 0] getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getInst] getGroup] eq $stage} {
+            set register [$driver getInst]
+        }
+        set output [lindex $outputs 0]
+        set loads [lmap other [$output getITerms] {expr {[$other getInst] eq $inst ? [continue] : [$other getInst]}}]
+        if {$register eq "" && [llength $loads] == 1 && [llength [$output getBTerms]] == 0
+            && [[lindex $loads 0] getGroup] eq $stage} {
+            set register [lindex $loads 0]
+        }
+        if {$register ne ""} {
+            lappend moves $inst $register
+        }
     }
-    lassign [lindex $boxes($west) 0] west_left west_bottom west_right west_top
-    lassign [lindex $boxes($east) 0] east_left east_bottom east_right east_top
-    require {$east_left >= $west_right} "fence $east does not stand east of $west"
-    return [list [expr {$west_right - $margin}] [expr {max($west_bottom, $east_bottom)}] \
-        [expr {$east_left + $margin}] [expr {min($west_top, $east_top)}]]
+    foreach {inst register} $moves {
+        $lane removeInst $inst
+        $stage addInst $inst
+        set box [$register getBBox]
+        $inst setLocation [$box xMax] [$box yMin]
+        $inst setPlacementStatus PLACED
+    }
+    return [expr {[llength $moves] / 2}]
 }
 
 proc repair_global_route {setup_options} {
@@ -63,11 +89,6 @@ if {!$from_global} {
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    set strip [fence_gap ft_mid ring_node $strip_margin]
-    foreach {layer adjustment} $strip_adjustment {
-        set_global_routing_region_adjustment $strip -layer $layer -adjustment $adjustment
-    }
-    puts "route: strip between ft_mid and ring_node at {$strip} um, a further $strip_adjustment"
 
     # clock rules
     # the east end of the lane overflows, and the router then drops the trees' double spacing one net at a time,
@@ -76,6 +97,13 @@ if {!$from_global} {
         if {[$net getNonDefaultRule] ne "NULL"} {
             $net setNonDefaultRule NULL
         }
+    }
+
+    if {$join_mid_stage} {
+        puts "route: [join_mid_stage] cells that serve one mid-stage register alone join ft_mid beside it"
+        detailed_placement
+        global_connect
+        check_placement -verbose -report_file_name $reports/5_route_join_check.txt
     }
 
     # global route

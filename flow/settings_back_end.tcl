@@ -52,12 +52,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # routes read -244.6 and -84.7 ps; at 9% they read -25.3 and -14.1 ps with no overflow (runs/037)
 set layer_adjustment {M2 0.2 M3 0.15 M4 0.09 M5 0.15 M6 0.09 M7 0.15}
 # in run 040 every detailed-route violation left after its 10th iteration (370) lay in x 133.6 to 140.7 um and
-# y 135.5 to 151.1 um: the strip between the mid feedthrough fence and the ring node, where the feedthrough's
-# inverters stand beside their flops (991 cells, 824 of them inverters, 64% of the strip's area, as in run 035).
-# Through that strip the global router keeps a further 7% of M4 and M6 (85% of their tracks used at most, as in run
-# 035, whose detailed route ended clean at 15%), widened by strip_margin um to east and west (runs/042)
-set strip_adjustment {M4 0.07 M6 0.07}
-set strip_margin 3.0
+# y 135.5 to 151.1 um: the 4 um of lane between the mid feedthrough fence and the ring node, where 991 cells stood
+# (64% of its area), 837 of them inverters and buffers that serve one mid-stage register alone. Keeping a further 7%
+# of M4 and M6 there overflowed the first global route by 522 and read -1138.4 ps (runs/042); instead those cells
+# join the mid-stage fence beside their registers before the global route (flow/route.tcl)
+set join_mid_stage 1
 set congestion_iterations 20
 set route_repair_timing 1
 set route_hold_margin 10

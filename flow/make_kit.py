@@ -139,14 +139,16 @@ def main():
     if missing:
         sys.exit("make_kit: missing in the platform:\n  " + "\n  ".join(missing))
 
-    # rebuild only when a source or this script changed
+    # rebuild only when a source or this script changed, or the kit was made for another checkout: the layer
+    # properties name the LEF files by their full path, and a GDS streamed with another checkout's paths lost every
+    # cell and wire once that checkout was gone (runs/042)
     wanted = {name: digest(source) for name, source in files.items()}
     wanted["make_kit.py"] = digest(Path(__file__))
     manifest_path = kit / "manifest.json"
     if manifest_path.exists():
         manifest = json.loads(manifest_path.read_text())
         present = all((kit / name).exists() for name in files)
-        if manifest.get("sources") == wanted and present:
+        if manifest.get("sources") == wanted and manifest.get("kit") == str(kit) and present:
             print(f"make_kit: {kit} is up to date ({len(files)} files)")
             return 0
 
@@ -168,7 +170,7 @@ def main():
         shutil.rmtree(kit)
         return 1
 
-    manifest_path.write_text(json.dumps({"platform": str(platform), "sources": wanted}, indent=1) + "\n")
+    manifest_path.write_text(json.dumps({"platform": str(platform), "kit": str(kit), "sources": wanted}, indent=1) + "\n")
 
     by_folder = {}
     for name in files:

@@ -91,6 +91,14 @@ proc clock_pin {endpoint} {
             return $pin
         }
     }
+    # a clock gate's enable is checked against the gate's clock input, which is no register clock: without it the
+    # inputs whose worst path ends at the ring node's clock gate took no share, and ring_in_valid read 14.3 ps short
+    # of flat timing at FF in run 043 (runs/042)
+    foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+        if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]]} {
+            return $pin
+        }
+    }
     return ""
 }
 proc path_delays {port side edge endpoint} {

@@ -15,7 +15,8 @@ ADDED = (
     ("clock tree buffers", re.compile(r"^(clkbuf_|delaybuf_)")),
     ("hold delay cells", re.compile(r"^(hold|eco_hold_)\d+$")),
     ("port buffers", re.compile(r"^port_buffer_\d+$")),
-    ("repair buffers", re.compile(r"^(place|wire|load_slew)\d+$")),
+    ("repair buffers", re.compile(r"^(place|wire|load_slew|rebuffer)\d+$")),
+    ("gate clones", re.compile(r"^clone\d+$")),
     ("scan output gates", re.compile(r"^u_scan_out_\d+$")),
 )
 

@@ -39,3 +39,5 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 039,2026-12-27,b078f64,trial on run 037's third global route (scratch script): routed again with critical nets 1% chosen on the placement estimate,-119.0 (global route estimate),-6235.2,-8.8,30,n/a,n/a,n/a,runs/037_route_repairs.rst
 040,2026-12-27,dedbcd8,route stage to global route on run 037's tree with 9% of M4 and M6 kept for the detailed router (15% before); its detailed route then ran in run 037's build folder and was stopped after 12 iterations,"-14.1 (third global route; -25.3 first, -138.0 second)",-58.8 (third global route),+2.2 (third global route),0 (all three global routes),"221 after 12 detailed-route iterations (35,669 after the first pass); stopped before it ended",n/a,n/a,runs/037_route_repairs.rst
 041,2026-12-27,dedbcd8,trial (the route stage with a scratch stop after the second global route) on run 037's tree with 9% of M4 and M6; saved to trace the second route's worst path,-138.0 (second global route),-7305.4,-3.2,0,n/a,n/a,n/a,runs/037_route_repairs.rst
+042,2026-12-27,83c2924,route stage on a copy of run 037's tree with a further 7% of M4 and M6 kept over the 4 um of lane between ft_mid and the ring node; stopped after the first global route,-1138.4 (first global route),-102823.3,-9.7 (first global route),522 (first global route),n/a,n/a,n/a,runs/042_mid_stage_cells.rst
+043,2026-12-27,7c3ec45,"route stage to GDS on a copy of run 037's tree (a clean clone of 86f36f1), the lane's single-register cells joined to ft_mid; GDS streamed again after a copied kit, views at 3ce9dce, sign-off with --record and final-checks by hand; --release at 5edc366","+26.7 (sign-off; +4.5 third global route, -20.3 routed)",0.0,+10.1 (sign-off FF),0 (all three global routes),0 after 7 detailed-route iterations (67 min); routing DRC LVS pass; SIGNOFF PASS (28 checks); final-checks FAIL (clk_core spread 74.1 ps; entries 46.0 ps); views PASS at 3ce9dce (within 6.0 ps),90069,13385 cells + 9139 macros,runs/042_mid_stage_cells.rst

@@ -8,8 +8,9 @@ A top places it as a macro, feeds its three clocks and resets, joins its NoC
 streams on the south edge, its register ring and scan on the north edge, and
 abuts the fabric bus that crosses it from west to east. This manual gives what
 the top needs for that. Port functions and formats are given in the KSP slice
-interface specification. Figures are those of the routed block of run 023,
-unless another run is named.
+interface specification. Figures are those of the routed block of run 043
+(release 1.1, runs/042), unless another run is named. Release 1.0 was run
+023.
 
 Hand-off views
 ==============
@@ -47,13 +48,13 @@ have been read, so every port budget names the register that sign-off would
 choose as its reference (see section Port budgets). Both corners are loaded
 there, and the reference is the register nearest the mean arrival at both.
 
-The Liberty views are written from a copy of the functional constraints
-without ``set_driving_cell``, because ``write_timing_model`` adds the clock
-port's driving cell (about 25 ps) to every arc, which makes hold look better
-at the top than in flat timing. The flow at the head of ``main`` also leaves
-out ``set_load``, because the arcs that ``write_timing_model`` writes keep the
-output load that a top then sets again. Release 1.0's views (run 023) were
-written with it. The top adds its own drivers and loads.
+Each corner's Liberty views are written in an OpenROAD session of their own,
+from a copy of the functional constraints without ``set_driving_cell`` and
+``set_load``. ``write_timing_model`` adds the clock port's driving cell (about
+25 ps) to every arc, which makes hold look better at the top than in flat
+timing, and the arcs it writes keep the output load that a top then sets
+again. The top adds its own drivers and loads. Release 1.0's views (run 023)
+were written with ``set_load``.
 
 Liberty views against flat timing
 ---------------------------------
@@ -67,21 +68,24 @@ corrects two things of how it writes one:
   path and of the capture register's clock latency to each. Each input's
   setup and hold tables are therefore raised by that share, read on the
   input's worst path with the derates and again without them, for each data
-  edge (up to 42.9 ps at SS and 25.6 ps at FF in run 033).
+  edge (up to 44.5 ps at SS and 25.0 ps at FF). An input whose worst path
+  ends at a clock gate's enable, as ``ring_in_valid`` and ``ring_in_first``
+  do at the ring node's clock gate, takes the share of the gate's clock input.
 * It gives each output one arc for each clock edge, from the latest register
   path into the pin, and a top would read that arc for hold as well. Where
   two register paths meet ahead of a pin, the earliest is shorter:
   ``noc_in_ready`` is the AND of the ingress's ready register and the core's
-  synchronized reset, and its earliest path is 75.6 ps before its latest
-  at FF (142.0 ps at SS). Each corner therefore has a second library for
+  synchronized reset, and its earliest path is 88.8 ps before its latest
+  at FF (166.7 ps at SS). Each corner therefore has a second library for
   min analysis, ``ksp_slice_SS_min.lib`` and ``ksp_slice_FF_min.lib``, which
   is the first but for its clock-to-output tables, each lowered by the gap
   between the latest and the earliest register path into its pin for that
   clock and output edge. ``noc_out_valid``, the AND of the egress's valid
-  register and the synchronized reset, has the next largest gap
-  (22.4 ps at SS, 11.4 ps at FF); an output behind a single register
-  reads about 10 ps at SS and 5 ps at FF between min and max analysis of its
-  path, which the min library carries too.
+  register and the synchronized reset, has the next largest gap, up to
+  23.1 ps at SS and 12.2 ps at FF. A feedthrough or ring output, behind a
+  single register, reads about 10 ps at SS and 5 ps at FF between min and
+  max analysis of its path, and a ``noc_out_data`` bit up to 18.9 ps at SS
+  and 9.7 ps at FF. The min library carries these gaps too.
 
 A top reads both libraries of a corner, one for each analysis, for example
 in OpenSTA::
@@ -98,26 +102,27 @@ port by its reference register's clock arrival. For max analysis it compares
 the setup arcs at the inputs and the latest clock to output at the outputs,
 and for min analysis the hold arcs and the earliest clock to output. The
 largest difference of each interface, model minus flat, must stay within
-10 ps. Run 033 reads, in ps:
+10 ps. Run 043 reads, in ps:
 
 ============= ============== ============== ============== ==============
 Interface     SS, max        SS, min        FF, max        FF, min
 ============= ============== ============== ============== ==============
-NoC inputs    -0.6           +2.3           -0.4           +1.0
-NoC outputs   -0.3           +1.6           -0.3           +0.6
+NoC inputs    -1.9           +2.0           0.0            +0.6
+NoC outputs   -0.3           +1.6           -0.3           +0.7
 ft inputs     0.0            0.0            0.0            0.0
-ft outputs    -1.0           -0.7           -1.1           -0.7
-ring inputs   -1.5           +0.9           -0.4           +0.6
-ring outputs  -1.2           -1.0           -1.0           -1.0
+ft outputs    -0.9           -0.7           -0.9           -0.7
+ring inputs   +6.0           +0.7           -0.6           +0.3
+ring outputs  -2.2           -1.8           -1.8           -1.6
 ============= ============== ============== ============== ==============
 
 On run 030's block, with the max library read for min analysis as well, the
 FF comparison for min analysis fails, at ``noc_in_ready`` by +68.3 ps
 (runs/032).
 
-Release 1.0's views were written with ``set_load``, without the derate
-shares and without the min libraries, and read as follows at SS (max) and
-FF (min); run 025 gave each NoC pin a buffer at the pin:
+Release 1.0's views (run 023) were written with ``set_load``, without the
+derate shares and without the min libraries. They read as follows at SS
+(max) and FF (min), beside run 025, which gave each NoC pin a buffer at the
+pin:
 
 ============= ============== ============== ============== ==============
 Interface     Release 1.0,   Release 1.0,   Run 025, SS    Run 025, FF
@@ -133,8 +138,9 @@ ring outputs  +37.4          +19.1          -1.3           +6.1
 
 Release 1.0's outputs read long by the 4 fF counted twice, and its NoC
 outputs also by the wire from buffers up to 168 um inside the block to the
-pins. With release 1.0's views, every input and output should be timed
-flat.
+pins. A top that still uses release 1.0's views should time every input and
+output flat. Release 1.1's views (run 043) read within 10 ps of flat timing
+at every interface, as the first table shows.
 
 Abstract
 --------
@@ -150,7 +156,7 @@ except a clearance of one track pitch around every signal pin. M9 is left
 free of obstructions.
 
 ========= ====================================== ===========================
-Layer     Abstract                               Run 023
+Layer     Abstract                               Run 043
 ========= ====================================== ===========================
 M1 to M3  obstructed                             100% of the block
 M4, M6    obstructed but at the west and east    99.95%
@@ -169,7 +175,7 @@ All signal pins are 0.4 um deep from the die edge. Pins on the west and east
 edges are 0.024 um wide on M4 and 0.032 um wide on M6. Pins on the north and
 south edges are 0.024 um wide on M5. ``scripts/read_views.tcl`` reads the
 span and the step of every edge, layer and bus from the LEF into
-``ksp_slice.read_views.txt``. The figures below are those of run 023.
+``ksp_slice.read_views.txt``. The figures below are those of run 043.
 
 ================= ====== ====== ===== ========================== ===========
 Bus               Edge   Layer  Pins  Span (um, pin centres)     Step (um)
@@ -179,7 +185,7 @@ ft_in_ctrl        west   M4/M6  32    y 155.148 to 156.368       see below
 ft_out_data       east   M4/M6  512   y 134.460 to 155.088       see below
 ft_out_ctrl       east   M4/M6  32    y 155.148 to 156.368       see below
 noc_in_data       south  M5     128   x 73.836 to 121.116        0.384
-noc_in_*          south  M5     4     x 121.500 to 122.604       0.384
+noc_in_*          south  M5     4     x 121.500 to 122.604       0.336 or 0.384
 clk_core          south  M5     1     x 126.300
 rst_core_n        south  M5     1     x 127.308
 noc_out_*         south  M5     4     x 130.956 to 132.108       0.384
@@ -199,7 +205,7 @@ ring_out_*        north  M5     34    x 163.452 to 184.668       0.624
 The feedthrough bits alternate between M4 and M6 in bit order, starting with
 M4 at the bottom of the span: 272 pins a layer on each edge, at a step of
 0.048 or 0.096 um on M4 (the track pitch is 0.048) and 0.064 um on M6 in run
-023. Bit k of ``ft_in`` faces bit k of ``ft_out`` on the same layer and
+043. Bit k of ``ft_in`` faces bit k of ``ft_out`` on the same layer and
 track, so a fabric bus passes from one slice to the next by abutment. The read-back
 checks all 544 pairs. The buses run from ``ft_*_data[0]`` at the bottom of
 the span to ``ft_*_ctrl[31]`` at the top. On the
@@ -217,7 +223,7 @@ The top must treat every pair of them as asynchronous, and cross between
 them only through the slice's own ports.
 
 ========== ========== ========== ============================================
-Clock      func       shift      Registers (run 023)
+Clock      func       shift      Registers (run 043)
 ========== ========== ========== ============================================
 clk_core   1.176 ns   10 ns      12,422 and the 14 macros
 clk_fab    1.000 ns   10 ns      1,634, the three feedthrough stages only
@@ -233,17 +239,17 @@ latest register of a group.
 ================== ========== ================ ================ ================ ================
 Group              Clock      SS mean (ps)     SS skew (ps)     FF mean (ps)     FF skew (ps)
 ================== ========== ================ ================ ================ ================
-all registers      clk_core   406.5            118.5            256.0            75.7
-NoC inputs         clk_core   395.6            32.7             245.1            26.8
-NoC outputs        clk_core   398.2            25.0             247.6            24.9
-scan inputs        clk_core   416.1            37.8             260.3            31.2
-scan outputs       clk_core   387.0            18.8             243.9            15.7
-all registers      clk_fab    209.2            18.7             128.9            13.8
-ft inputs (west)   clk_fab    212.0            11.2             131.1            8.6
-ft outputs (east)  clk_fab    212.6            10.8             131.2            7.1
-all registers      clk_ring   133.9            31.5             83.2             16.8
-ring inputs        clk_ring   137.9            31.5             84.6             16.8
-ring outputs       clk_ring   130.5            5.4              83.6             5.5
+all registers      clk_core   395.2            74.2             246.0            59.1
+NoC inputs         clk_core   390.5            39.7             239.6            27.7
+NoC outputs        clk_core   395.4            24.0             243.2            15.9
+scan inputs        clk_core   394.7            35.9             244.8            33.6
+scan outputs       clk_core   378.6            22.3             235.1            19.0
+all registers      clk_fab    212.0            16.3             132.1            11.8
+ft inputs (west)   clk_fab    213.2            12.7             132.5            10.2
+ft outputs (east)  clk_fab    209.4            8.5              129.9            6.7
+all registers      clk_ring   135.5            34.3             83.8             17.7
+ring inputs        clk_ring   141.0            34.3             86.3             17.7
+ring outputs       clk_ring   129.4            4.6              82.3             4.9
 ================== ========== ================ ================ ================ ================
 
 The report also gives the reset groups and the register that each
@@ -251,8 +257,8 @@ clock's port budgets refer to. The Liberty views carry the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, so a
 top that balances its own tree against the block should use them.
 
-The fabric clock's arrival over the three feedthrough stages spreads 20.4 ps
-at SS and 15.0 ps at FF (run 023, ``make final-checks``) against the limit of
+The fabric clock's arrival over the three feedthrough stages spreads 18.4 ps
+at SS and 13.2 ps at FF (run 043, ``make final-checks``) against the limit of
 50 ps, 5% of the fabric period.
 
 Port budgets
@@ -338,7 +344,7 @@ Chains    Clock      Registers                     Length
 ========= ========== ============================= ==========
 
 A flush through all 16 chains shifts in 1,100 cycles, which covers the
-longest chain; it passes on the final netlist of run 023.
+longest chain. It passes on the final netlist of run 043.
 
 Feedthrough
 ===========
@@ -372,8 +378,8 @@ VSS     (15.5, 60), (15.5, 140), (55.5, 20), (55.5, 100), (95.5, 60), (95.5, 140
         (135.5, 20), (135.5, 100), (175.5, 60), (175.5, 140), (215.5, 20), (215.5, 100)
 ======= ==================================================================================
 
-The block's static IR drop from these points is 1.94% of VDD on VDD and 1.88%
-on VSS at 100.3 mW (run 023), within its share of 3% per rail. The top must
+The block's static IR drop from these points is 2.28% of VDD on VDD and 1.88%
+on VSS at 100.05 mW (run 043), within its share of 3% per rail. The top must
 feed each point at the supply voltage, so any drop in the bumps and the top's
 grid up to these points comes from the chip's budget outside the block.
 
@@ -385,14 +391,16 @@ The 14 macros (eight ``fakeram_256x64`` corner-turn banks, the
 ``fakeregfile_32x46`` work-buffer files) have one typical view that is used at
 every corner, with a derate of 10% each way. Every timing figure of a path
 through them is therefore an estimate, and so is the block's sign-off slack
-(setup +31.6 ps at SS, hold +8.5 ps at FF in run 023). The port arcs of the
+(setup +26.7 ps at SS, hold +10.1 ps at FF in run 043). The port arcs of the
 Liberty views do not pass through a macro, because every NoC input and output
 has a register at the port (the KSP slice specification, section Timing
 budgets).
 
-Hold inside the block at FF stands at +8.5 ps (run 023): the routed block's
-repair places delay cells wherever hold is under 8 ps, since flat timing at a
-top has read hold inside a block 4 to 6 ps worse than the block alone. A top
+Hold inside the block at FF stands at +10.1 ps (run 043). The routed block's
+repair swaps cells to RVT and places delay cells wherever hold is under
+10 ps, because flat timing at a top has read hold inside a block 4 to 6 ps
+worse than the block alone. In run 043 the swap of 75 cells to RVT was
+enough, and no delay cell was placed on the routed block. A top
 that times the block flat, with its own clock tree and the wires around the
 pins, should still check the port paths of the block there.
 
@@ -400,29 +408,29 @@ Read-back of the views
 ======================
 
 ``scripts/read_views.tcl`` reads the technology LEF, the block's LEF and the
-Liberty views (in the flow at the head of ``main`` the min libraries too,
-each checked to have the same arcs as its corner's other library) into a
-fresh OpenROAD session and links the block as the only
+Liberty views of both corners, the min libraries included (each checked to
+have the same arcs as its corner's other library), into a fresh OpenROAD
+session and links the block as the only
 instance of a generated top. It reads the power netlist with the shift
 constraints, and the netlist with both SPEF files and the functional
-constraints in OpenSTA, and the GDS in KLayout. Run 023 gave:
+constraints in OpenSTA, and the GDS in KLayout. Run 043 gave:
 
 ================================= ============================================================
-Item                              Run 023
+Item                              Run 043
 ================================= ============================================================
 LEF pins                          1,460 signal pins, VDD and VSS on M9 (25 shapes each), 544
                                   of 544 feedthrough bits facing
-Liberty, each corner              1,460 pins, clock pins clk_core, clk_fab and clk_ring, 729
-                                  setup, 726 hold, 710 clock-to-output and 3 combinational arcs
-Netlists                          89,980 instances (89,966 cells and 14 macros), 1,460 ports,
+Liberty, each library             1,460 pins, clock pins clk_core, clk_fab and clk_ring, 729
+                                  setup, 727 hold, 710 clock-to-output and 3 combinational arcs
+Netlists                          90,083 instances (90,069 cells and 14 macros), 1,460 ports,
                                   and VDD and VSS ports in the power netlist; 28 macro supply
                                   pins have no ``pg_pin`` in the macros' Liberty
 SPEF                              every driver annotated but 88 unloaded macro outputs
-func constraints in OpenSTA       setup +31.58 ps at SS, hold +8.48 ps at FF with both corners
+func constraints in OpenSTA       setup +26.66 ps at SS, hold +10.05 ps at FF with both corners
                                   loaded in one session
 GDS                               top cell ksp_slice, 253.584 x 158.490 um
-Generated top, ideal clocks and   worst setup slack at SS 667.86, 780.53 and 9,268.95 ps, worst
-zero port delays (not judged)     hold slack at FF -38.84, -12.15 and 18.97 ps for clk_core,
+Generated top, ideal clocks and   worst setup slack at SS 617.03, 759.67 and 9,324.72 ps, worst
+zero port delays (not judged)     hold slack at FF -73.89, -35.39 and -1.78 ps for clk_core,
                                   clk_fab and clk_ring
 ================================= ============================================================
 
@@ -444,11 +452,11 @@ on any SLVT cell and on any difference between the netlist and the layout.
 ========= ======== ======== ============ ========
 Flavour   Cells    Share    Area (um2)   Share
 ========= ======== ======== ============ ========
-RVT       59,452   66.1%    6,046.3      45.3%
-LVT       30,514   33.9%    7,298.9      54.7%
+RVT       60,588   67.3%    6,227.1      46.5%
+LVT       29,481   32.7%    7,157.9      53.5%
 SLVT      0        0%       0            0%
 ========= ======== ======== ============ ========
 
-The GDS instantiates the same counts in 59 RVT and 67 LVT structures, and none
-of its 126 standard-cell structures is an SLVT cell (run 023). Taps and filler
+The GDS instantiates the same counts in 56 RVT and 68 LVT structures, and none
+of its 124 standard-cell structures is an SLVT cell (run 043). Taps and filler
 are not counted.

@@ -10,7 +10,7 @@ SLVT mask, at 850 MHz on the core clock, with 14 SRAM macros.
 
 ![routed ksp_slice](doc/images/ksp_slice_routed.png)
 
-The routed block of run 023 (`flow/image.py`, taps and filler left out):
+The routed block of run 043 (`flow/image.py`, taps and filler left out):
 the FFT engine in blue, the corner-turn in green, the ingress in orange, the
 egress in red, the sequencer in purple, the ring node in brown, the
 feedthrough stages in pink, clock-tree buffers in black and the other cells
@@ -24,52 +24,35 @@ minutes at 8 threads) and ended in `SIGNOFF PASS` with 28 checks passed and
 `final-checks: PASS`; `signoff run signoff/ksp_slice.toml --release` on that
 build, with this run's figures committed in runs/signoff.csv, ended in
 `SIGNOFF PASS` with 29 checks passed, the release bars (goals, record)
-among them.
-Setup is met by 31.6 ps and hold by 8.5 ps in both modes at every corner;
-DRC, LVS, routing, data and clock slew, the clocks (port skew, the fabric
-clock's spread of 20.4 ps) and the IR drop pass. The hold margin covers the
-4 to 6 ps by which flat timing at a top reads hold inside a block worse than
-the block alone (the sign-off command's closing notes, section asap7 at
-20,000 cells and more). Timing through the macros rests on their
-typical-only views (Open items).
+among them. Setup is met by 31.6 ps and hold by 8.5 ps in both modes at
+every corner. Its RTL is from before commit 066f007, so its ports break
+three interface rules (Open items).
 
-The flow at the head of `main` is **not signed off**. It puts the NoC port
-registers in strips under their pins, aligns the core clock's gated groups,
-moves the tree buffers over their loads, splits leaves whose registers stand
-in two places, writes the Liberty views' check arcs with their derates and a
-min library for each corner, and resizes LVT drivers of slow nets on the
-routed block. Run 032, a `make signoff` from a clean clone of 591e8e5,
-stopped after 3 hours 8 minutes in the routed-block patch: its route stood at
-23 violations through two attempts on the 74-pin net of a resized BUFx6f and
-the router crashed in the fourth (runs/032). Run 033 took the block as the
-stage passes it on when the patch does not route (the routed block after its
-Vt swaps) through finish, views, the sign-off and the own checks by hand:
-`SIGNOFF FAIL` with 28 checks passed and `electrical` failed on two data
-pins over the slew limit at SS (335.3 ps against 320 ps, on the net of an
-OR3x1 that the patch had resized), hold met by 3.9 ps and setup by 25.3 ps.
-DRC, LVS, routing, clock slew, IR drop, scan flush and the four-state reset
-pass, and the own checks miss the core clock's spread (77.8 ps against
-58.8 ps at SS) and the ingress entries' clock against port_data's (60.8 ps
-against 30 ps at FF).
-The views are within 2.3 ps of flat timing at every interface, corner and
-side. signoff/pending lists each miss with its figure and cause. Release 1.0
-stays the released block.
+The block of the mended RTL passes the sign-off command but is **not signed
+off**, since the project's own checks miss two clock targets. Run 043 took
+run 037's placement and tree (a clean clone of 86f36f1, whose stages up to
+the tree read no setting that has changed since) through the route stage of
+commit 7c3ec45 to GDS, the views of commit 3ce9dce, and the sign-off
+command: `SIGNOFF PASS` with 28 checks passed, setup met by 26.7 ps at SS
+and hold by 10.1 ps at FF in both modes, the worst data pin at 293.1 ps
+against 320 ps, and DRC, LVS, routing, clock slew, port skew and IR drop
+clean. The views read within 6.0 ps of flat timing at every interface.
+`make final-checks` passes the scan flush through all 16 chains, the
+four-state reset simulation, the NoC boundary, the fabric clock's spread and
+the RVT/LVT mix with no SLVT cell, and misses the core clock's spread
+(74.1 ps against 58.8 ps at SS) and the ingress entries' clock against
+port_data's (46.0 ps against 30 ps at FF), as every candidate since run 025
+has. Run 043 was not one `make signoff` in one piece (runs/042). Its
+block is handed off as release 1.1 (Releases).
 
-Commit 066f007 mends three cases in which the ports broke the interface
-specification (section RTL freeze). The mended RTL passes the bench with
-four new tests, coverage and mutants, and the flow's placement with its
-checks, but it has not been laid out to sign-off. In run 035, a `make
-signoff` from a clean clone of 066f007, the second global route took one
-corner-turn net about 110 um round bank 4, and setup read -72.2 ps after the
-routed block's Vt swaps (runs/035). The route stage now repairs on the
-second global route too and routes a third time, and the global router
-keeps 9% of M4 and M6 instead of 15%. On run 037's tree (a clean clone of
-86f36f1) the third global route reads -14.1 ps of setup and +2.2 ps of hold
-with no overflow, against -84.7 ps without the layer change (runs/037).
-Its detailed route had not ended clean when it was stopped, and no
-sign-off has run on it. Release 1.0
-has the RTL from before the mends, so its ports break these three rules
-(Open items).
+The route stage now takes the lane's buffers and inverters that serve one
+mid-span stage register alone into that stage's fence before the global
+route. The placer had stood about 1,000 of them in the 4 um of lane between
+the stage and the ring node, where run 040's detailed route stalled at 221
+violations and the global routes after a repair took corner-turn nets round
+the banks. With them in the fence, the three global routes read -27.7,
++2.6 and +4.5 ps with no overflow, and the detailed route ended clean after
+7 iterations (runs/042).
 
 ## RTL freeze
 
@@ -97,44 +80,42 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of runs/023 come from the sign-off command and the project's own
-checks on the block that the flow of commit bbc95c1 built (release 1.0). The
-last five rows are targets of the flow at the head of `main`, measured in
-run 033 (run 032's routed block, from a clean clone of 591e8e5, taken to
-sign-off by hand at commit 23d4c78 without the routed-block patch), which is
-not signed off. Timing through the
-14 macros rests on their typical-only views with a 10% derate, so slack and
-power are estimates there.
+Figures of run 043 come from the sign-off command and the project's own
+checks on the block of the mended RTL (runs/042), which passes the sign-off
+command and misses two of the project's own clock targets, so it is not
+signed off. Release 1.0's figures (run 023, commit bbc95c1) are given beside
+them where they differ. Timing through the 14 macros rests on their
+typical-only views with a 10% derate, so slack and power are estimates there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +31.6 ps (sign-off, every mode and corner; estimate through the macros) | runs/023, bbc95c1 |
-| Hold at FF | WNS >= 0 | +8.5 ps (sign-off, both modes; 0.8 ps in runs/022, 3.9 ps in runs/027, 10.0 ps in runs/030, 3.9 ps in runs/033 without the routed-block patch) | runs/023, bbc95c1 |
-| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | runs/023, bbc95c1 |
+| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +26.7 ps (sign-off, every mode and corner; estimate through the macros), +31.6 ps in release 1.0 | run 043 |
+| Hold at FF | WNS >= 0 | +10.1 ps (sign-off, both modes), +8.5 ps in release 1.0, 3.9 ps in run 033 without the routed-block patch | run 043 |
+| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | run 043 |
 | Reference model budget | at most 104 | 99.11 cycles per pencil, worst 18 conflict cycles per y round | model/report.txt |
-| Placed instances | about 50,000 | 89,966 cells at sign-off (85,758 at synthesis), breakdown in the plan's Size section | runs/023, bbc95c1 |
-| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% at the freeze, 52.28% at the floorplan | runs/023, bbc95c1 |
-| SLVT instances | 0 | 0 (synthesis, placement, final netlist and layout) | runs/023, bbc95c1 |
-| RVT / LVT mix | recorded | 66.1% RVT / 33.9% LVT of 89,966 cells (45.3% / 54.7% of cell area) | runs/023, bbc95c1 |
-| Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | runs/023, bbc95c1 |
-| Feedthrough stage skew | within 5% of the fabric period | 20.4 ps at SS, 15.0 ps at FF (limit 50 ps) | runs/023, bbc95c1 |
-| Utilization | recorded | 52.28% at floorplan, 57.20% routed (cells and macros over the core) | runs/023, bbc95c1 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches (the same with the mended RTL and its four bench tests, runs/035) | runs/023, bbc95c1 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%, the same two survivors (the same with the mended RTL, runs/035) | runs/023, bbc95c1 |
-| Static IR drop | 3% per rail | 1.94% VDD, 1.88% VSS at 100.29 mW (estimate: macro power from Liberty) | runs/023, bbc95c1 |
-| Clock slew at TT | 60 ps | 50.7 ps worst (74.979 ps, 8 pins over, in runs/025; 50.7 ps in runs/027) | runs/023, bbc95c1 |
-| Data slew at SS | 320 ps | 0 pins over, worst 301 ps (4 pins over, worst 338 ps, in runs/021; 2 over, worst 335.3 ps, in runs/027; 21 over, worst 327.8 ps, in runs/030; 2 over, worst 335.3 ps, in runs/033) | runs/023, bbc95c1 |
-| Port clock skew | 5% of the period (58.8 ps for clk_core) | 19.9 ps for clk_core at SS, 0 of 317 port registers over | runs/023, bbc95c1 |
-| DRC, LVS | clean | clean | runs/023, bbc95c1 |
-| Routing | clean | clean (1 M2 spacing violation beside an SRAM in runs/021) | runs/023, bbc95c1 |
-| Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | runs/023, bbc95c1 |
-| Four-state reset | no control output X | no control output X after reset | runs/023, bbc95c1 |
-| Hold cells | as few as the tree allows | 1,966, 20 of them on the routed block (7,873 in run 015, before the restitch) | runs/023, bbc95c1 |
-| NoC pins (floorplan) | output drivers and input loads within 20 um of their pins, port registers within 30 um | 1.8, 3.2 and 3.1 um on the final block (167.9, 1.9 and 169.3 um in run 023) | runs/033, 23d4c78 |
-| clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 77.8 ps, missed (as run 027; 88.3 ps in run 030, 118.5 ps in run 023) | runs/033, 23d4c78 |
-| Ingress entries after port_data at FF | 30 ps | 60.8 ps, missed (as run 027; 70.1 ps in run 030, 65.8 ps in run 023) | runs/033, 23d4c78 |
-| Liberty arcs against flat timing | 10 ps at every interface | within 2.3 ps at every interface, at SS and FF for max and for min analysis, with a min library at each corner (`noc_in_ready` read +68.3 ps at FF in run 030) | runs/033, 23d4c78 |
-| CI time | at most 1,610 s (bbc95c1), aiming at 20 minutes | 1,663 s for a local `.ci/run` of 7cf4cbb (1,959 s on the landing of 7548487), missed | signoff/pending |
+| Placed instances | about 50,000 | 90,069 cells at sign-off (85,474 at synthesis), breakdown in the plan's Size section | run 043 |
+| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% at the freeze, 52.2% at the floorplan | run 043 |
+| SLVT instances | 0 | 0 (synthesis, placement, final netlist and layout) | run 043 |
+| RVT / LVT mix | recorded | 67.3% RVT / 32.7% LVT of 90,069 cells (46.5% / 53.5% of cell area) | run 043 |
+| Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | run 043 |
+| Feedthrough stage skew | within 5% of the fabric period | 18.4 ps at SS, 13.2 ps at FF (limit 50 ps) | run 043 |
+| Utilization | recorded | 52.2% at floorplan, 57.30% routed (cells and macros over the core) | run 043 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | run 043 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0% | run 043 |
+| Static IR drop | 3% per rail | 2.28% VDD, 1.88% VSS at 100.05 mW (estimate: macro power from Liberty) | run 043 |
+| Clock slew at TT | 60 ps | 47.5 ps worst | run 043 |
+| Data slew at SS | 320 ps | 0 pins over, worst 293.1 ps (2 over, worst 335.3 ps, in run 033) | run 043 |
+| Port clock skew | 5% of the period (58.8 ps for clk_core) | 20.9 ps for clk_core at SS, 0 of 317 port registers over | run 043 |
+| DRC, LVS | clean | clean | run 043 |
+| Routing | clean | clean, 7 detailed-route iterations | run 043 |
+| Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | run 043 |
+| Four-state reset | no control output X | no control output X after reset | run 043 |
+| Hold cells | as few as the tree allows | 2,214, none added on the routed block | run 043 |
+| NoC pins (floorplan) | output drivers and input loads within 20 um of their pins, port registers within 30 um | 1.6, 5.3 and 3.4 um on the final block (167.9, 1.9 and 169.3 um in release 1.0) | run 043 |
+| clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 74.1 ps, missed (118.5 ps in release 1.0, 77.8 ps in run 033) | run 043 |
+| Ingress entries after port_data at FF | 30 ps | 46.0 ps, missed (65.8 ps in release 1.0, 60.8 ps in run 033) | run 043 |
+| Liberty arcs against flat timing | 10 ps at every interface | within 6.0 ps at every interface, at SS and FF for max and for min analysis, with the views of commit 3ce9dce (`ring_in_valid` read 14.3 ps at FF before it) | run 043 |
+| CI time | at most 1,610 s (bbc95c1), aiming at 20 minutes | 1,663 s for a local `.ci/run` of 7cf4cbb (2,339 s on the landing of abdaed6), missed | signoff/pending |
 
 ## Layout of the repository
 
@@ -207,93 +188,73 @@ a link to a cache folder.
 
 ## Open items
 
-- **RTL mends not laid out.** The block of release 1.0 has the RTL from
-  before commit 066f007. A top that uses it must not rely on hold taking
-  effect after a row 63 whose 17th beat lacks `last` (hold and drained then
-  wait for the next beat), must discard the first PENCILS_OUT and STATUS
-  reads after a ring reset, and must take a ring write whose data word
-  arrives in the first ring edge of a ring reset as possibly applied in the
-  core. The mended RTL stopped in run 035 with setup at -72.2 ps after the
-  routed block's Vt swaps, because the second global route had taken a
-  corner-turn net round bank 4 and no repair followed that route
-  (runs/035). In run 037 a sizing repair and a third route still read
-  -84.7 ps. With 9% of M4 and M6 kept for the detailed router instead of
-  15%, the third route reads -14.1 ps with no overflow (run 040, runs/037),
-  and the flow now uses it. The route after the first repair still reads
-  -138.0 ps, because it takes a corner-turn net of the band above banks 3
-  and 4 round the banks, for a cause not traced. The detailed route of run
-  040's global route stood at 221 violations after 12 iterations when it was
-  stopped (run 035's ended clean after 9), so whether the detailed router
-  has room enough at 9% is not yet shown. The next step is a `make signoff`
-  of that flow from a clean clone.
+- **Release 1.0's interface cases.** The block of release 1.0 has the RTL
+  from before commit 066f007. A top that uses it must not rely on hold
+  taking effect after a row 63 whose 17th beat lacks `last` (hold and
+  drained then wait for the next beat), must discard the first PENCILS_OUT
+  and STATUS reads after a ring reset, and must take a ring write whose data
+  word arrives in the first ring edge of a ring reset as possibly applied in
+  the core. Run 043 has the mended RTL (above).
 
-- **Timing margins.** Run 023 meets hold by 8.5 ps at FF, from
-  `u_ingress.port_data[38]` into `u_ingress.g_entry[12].entry[38]`, and
-  setup by 31.6 ps at SS, from the forward butterfly's `out_sample[74]` into
-  twiddle multiplier 1. Run 022 had met them by 0.75 and 2.35 ps; the
-  routed-block stage now places delay cells wherever hold is under 8 ps and
-  takes LVT twins on paths under 25 ps of setup (runs/023). The hold margin
-  leaves 2.5 ps beyond the 4 to 6 ps that flat timing at a top may take, and
-  was shown on this one run. The paths into the ingress pair buffer stand at
-  the edge of hold because the entry registers' clock arrives 86 to 91 ps
-  after the launching registers' at FF on the worst of them (runs/023);
-  that skew was not reduced. Timing
-  through the macros rests on their typical-only views. The integration
-  manual asks the top to time the block's port paths again.
+- **One-piece run of the mended layout.** Run 043 reused run 037's
+  placement and tree by copying them, and its views and sign-off ran by hand
+  after its GDS had to be streamed again (runs/042). A `make signoff` of the
+  head of `main` from a clean clone has not been run. The join of the
+  mid-span stage's cells into its fence is made in the route stage; at
+  placement the placer would see them there, which was not tried.
+
+- **Timing margins.** Run 043 meets hold by 10.1 ps at FF and setup by
+  26.7 ps at SS, from `u_fft_engine.twiddle_4[42]` into twiddle multiplier 2
+  (runs/043_worst_paths.txt). The routed-block stage places delay cells
+  wherever hold is under 10 ps and takes LVT twins on paths under 25 ps of
+  setup (runs/023), and in run 043 its Vt swaps alone reached +10.1 ps of hold.
+  The hold margin leaves about 4 ps beyond the 4 to 6 ps that flat timing at
+  a top may take. Timing through the macros rests on their typical-only
+  views. The integration manual asks the top to time the block's port paths
+  again.
 - The data slew and routing items of run 021 are closed by run 022: the
   lane's long nets get x2 flops at placement (150 west-stage registers) and
   the route stage keeps M2 and M3 0.1 um off every macro (runs/022). Neither
   fix was tried on more than this one run, and the route's clean result on
   one run does not show that the spacing miss beside a bank cannot recur.
-- **Flow at the head of `main` (runs 025 to 033).** The NoC port
-  registers stand in strips under their pins, and each NoC pin has a buffer
-  at the pin that serves it alone (1.8 um from its pin at the most in
-  run 033, 167.9 um in run 023). The tree stage splits leaves whose registers
-  stand far from their buffer, moves the tree buffers above the leaves over
-  their loads, and checks every clock pin at TT after the stage; runs 027,
-  030 and 033 pass the sign-off's clock slew. The routed-block patch is the
-  open part. In run 030 it routed 11 delay cells and one resized driver, and
-  hold was +10.0 ps, but 21 data pins stood over the slew limit on a BUFx5
-  net; in run 032 it resized that driver to BUFx6f (the least larger drive,
-  commit 73b91dd) and an OR3x1 to OR3x2, and the 74-pin net of the BUFx6f,
-  routed again alone on the routed block, stood at 23 violations at its load
-  pins through two attempts, until the router crashed in the fourth
-  (runs/032). The stage now passes the swapped block on when a patch session
-  stops (commit 42a3817), but that block misses: in run 033 the OR3x1's
-  3-pin net reads 335.3 ps at SS, and hold is +3.9 ps against the aim of
-  8 ps. A trial without the BUFx6f resize (run 034) left only the five
-  violations that runs 027 and 032 also had beside the delay cells of one
-  scan input, `u_ingress.g_entry[4].entry[52]`'s, through two attempts; it
-  was stopped in the attempt without those cells at the end of the session. The next steps are to
-  keep high-fanout nets under the slew limit before detailed routing, to
-  drop only a resize whose net does not route, and to fix that scan input's
-  hold without a delay cell beside it. The global
+- **Routed-block patch.** The routed-block stage's patch (delay cells and
+  resized drivers routed again on the routed block) did not route in run 032:
+  the 74-pin net of a driver resized to BUFx6f stood at 23 violations at its
+  load pins through two attempts, and the router crashed in the fourth
+  (runs/032). The stage passes the swapped block on when a patch session
+  stops (commit 42a3817). Run 043 needed no patch, since its Vt swaps left no
+  hold endpoint under 10 ps and no driver to resize, so the patch route has
+  not been shown to end clean on a block of the current flow. The global
   route's repair read -15.1 ps in runs 027 and 032 and -5.1 ps in run 030,
   from byte-identical placements at the same thread count; the cause was not
-  traced. CI took 1,959 s on the landing of 7548487 against the 1,610 s of
-  bbc95c1, because the global placer's routability loop runs longer with the
-  two strips (runs/024).
-- **Core clock spread.** The clk_core spread over every sink reads 77.8 ps
-  at SS in runs 027 and 033 and 88.3 ps in run 030 against 58.8 ps (118.5 ps
-  in run 023), and the ingress entries are clocked 60.8 ps after port_data
-  at FF in runs 027 and 033 and 70.1 ps in run 030 against 30 ps. Each ingress entry's 128 registers lie
-  along the bank band under a subtree of their own and spread 30 to 45 ps
-  there, and the gated groups' means stand within one pad step of 25 ps.
-  Three approaches were tried: the group alignment (routed in run 025), tree
-  buffers over their loads with split leaves (routed in runs 027 and 030),
-  and copies of the gates for each region of their registers (58.3 ps at
-  placement, not routed; runs/024). The flow keeps the first two.
+  traced. CI took 1,959 s on the landing of 7548487 and 2,339 s on that of
+  abdaed6, against the 1,610 s of bbc95c1, because the global placer's
+  routability loop runs longer with the two NoC strips (runs/024).
+- **Core clock spread.** The clk_core spread over every sink reads 74.1 ps
+  at SS in run 043 (77.8 ps in runs 027 and 033, 88.3 ps in run 030, 118.5 ps
+  in run 023) against 58.8 ps, and the ingress entries are clocked 46.0 ps
+  after port_data at FF in run 043 (60.8 ps in runs 027 and 033, 70.1 ps in
+  run 030) against 30 ps. Each ingress entry's 128 registers lie along the
+  bank band under a subtree of their own and spread 30 to 45 ps there, and
+  the gated groups' means stand within one pad step of 25 ps. Three
+  approaches were tried: the group alignment (routed in run 025), tree
+  buffers over their loads with split leaves (routed in runs 027, 030 and
+  043), and copies of the gates for each region of their registers (58.3 ps
+  at placement, not routed; runs/024). The flow keeps the first two, and
+  the two targets stand in signoff/pending with run 043's figures.
 - **Liberty views against flat timing.** Closed in the flow at the head of
   `main`. The views' check arcs carry the share of the 5% derates that
   `write_timing_model` leaves out, and a min library at each corner carries
   the earliest clock-to-output arcs, where `write_timing_model` keeps only the
   latest register path into a pin (75.6 ps later than the earliest at
-  `noc_in_ready` at FF). Every interface reads within 2.3 ps of flat timing
-  at SS and FF, for max and for min analysis (run 033, runs/032). Release
-  1.0's views were written with `set_load`, without the shares and without
-  min libraries, so their inputs and outputs read up to 49.8 ps off
-  (runs/025), and the integration manual asks a top that uses them to time
-  the block flat.
+  `noc_in_ready` at FF). An input whose worst path ends at a clock gate's
+  enable takes its share against the gate's clock input (commit 3ce9dce);
+  before that, `ring_in_valid` read 14.3 ps short at FF in run 043. Every
+  interface of run 043 reads within 6.0 ps of flat timing at SS and FF, for
+  max and for min analysis (runs/042). Release 1.0's views were written with
+  `set_load`, without the shares and without min libraries, so their inputs
+  and outputs read up to 49.8 ps off (runs/025), and the integration manual
+  asks a top that uses them to time the block flat.
 - The 28 SRAM supply pins have no `pg_pin` in the macros' Liberty, so the
   power netlist connects them by name only.
 - The planned feedthrough floorplan of runs 014 and 016 (pins spread down
@@ -312,7 +273,7 @@ a link to a cache folder.
   draw) changes the unload exponent only on beats 1 to 15, which no consumer
   reads.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is the flow of commit bbc95c1 as built in run 023 (runs/023):
 the RTL as frozen, the flow, the constraints of both modes, and the hand-off
@@ -320,26 +281,24 @@ views that `make views` builds from the final database (GDS, netlists, SPEF
 and Liberty at SS and FF, each corner in a session of its own, the abstract
 LEF, the SDC of each mode, the port clock reports and the RVT/LVT mix, each
 read back by another tool), with doc/integration.rst as the integration
-manual, which gives run 023's figures. Its verdict is `SIGNOFF PASS` with
+manual, which now gives release 1.1's figures. Its verdict is `SIGNOFF PASS` with
 `final-checks: PASS`, and `signoff run --release` passed on the same build
 at commit 339e6fa, which adds only run 023's runs/signoff.csv (runs/023).
 Run 022 (commit e7d4dcf) had passed the same bars with hold met by 0.75 ps;
 run 023 replaces it for the hold margin at the top. Commit bbc95c1 stays
 buildable with `make signoff` from a clean clone of it.
 
-Release 1.1, with the NoC port registers at the pins, has not been made. Its
-candidates failed the sign-off: run 025 (commit 1606ec0) on the clock slew
-at TT, run 027 (the flow of f4b62e7, resumed at the routed-block stage
-from a clean clone of 6b6687c) on two data pins' slew at SS, run 030
-(a clean clone of 1c3b215, in one piece) ended `SIGNOFF OPEN` on 21 data
-pins' slew at SS, with hold at +10.0 ps and setup at +27.0 ps, and run 032
-(a clean clone of 591e8e5) stopped in the routed-block patch when the router
-crashed; its swapped block, taken to sign-off by hand in run 033, ended
-`SIGNOFF FAIL` on two data pins' slew at SS with hold at +3.9 ps. The
-targets for the core clock's spread and the entries' clock against
-port_data's are missed on all of them (Open items). No `signoff run
---release` was made on any of them, and runs/signoff.csv keeps run 023's
-figures.
-
-The three interface cases that commit 066f007 mends are in release 1.0's
-RTL (Open items). The mended RTL has not been laid out to sign-off.
+Release 1.1 is the block of run 043 (runs/042): the mended RTL of commit
+066f007 with the NoC port registers at the pins, the flow of commit 7c3ec45
+through GDS and of commit 3ce9dce for the views, the constraints of both
+modes, and the hand-off views that `make views` builds, with
+doc/integration.rst giving run 043's figures. The sign-off command passes
+it (`SIGNOFF PASS`, 28 checks), and `signoff run --release` passed
+(`SIGNOFF PASS`, 29 checks, the release bars among them) on the same build at commit 5edc366, which adds run 043's runs/signoff.csv.
+Release 1.1 is not signed off, because the project's own checks miss the
+core clock's spread and the ingress entries' clock against port_data's
+after three approaches to them (Open items), and because run 043 was not one
+`make signoff` in one piece. Earlier candidates failed the sign-off: run 025
+(commit 1606ec0) on the clock slew at TT, run 027 on two data pins' slew at
+SS, run 030 ended `SIGNOFF OPEN` on 21 data pins' slew at SS, and run 033
+(run 032's swapped block) ended `SIGNOFF FAIL` on two data pins' slew at SS.

@@ -158,7 +158,7 @@ beside a sign-off run for most of its time (runs/025), CI took 1,959 s
 on the landing of 7548487, and a local `.ci/run` on a clean clone of 7cf4cbb
 passed in 1,663 s on an otherwise idle machine (1,922 s for 42a3817 beside a
 detailed-route trial at 8 threads, 2,835 s for f9e5866 beside a global-route
-trial at 8 threads). Placement is about 21.7 minutes of the critical
+trial at 8 threads, 2,189 s for bf86c37 with no other run). Placement is about 21.7 minutes of the critical
 path, and the power grid's connectivity check (`make check-pdn`) runs
 beside it. `make signoff` builds the level from a clean build folder to
 GDS (`make ci-place cts route eco finish gds views`), runs `signoff run

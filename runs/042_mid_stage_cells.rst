@@ -68,7 +68,7 @@ The run
 ~~~~~~~
 
 The route stage of commit 7c3ec45 then ran at 8 threads from 20:21 UTC in
-a clone of that commit (/work/release42, with a build folder of its own),
+a clone of that commit, with a build folder of its own,
 on copies of run 037's databases up to the tree. Run 037 was a clean clone
 of 86f36f1, and no stage up to the tree reads anything that has changed
 since (the later commits change flow/route.tcl and the route stage's

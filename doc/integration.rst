@@ -8,8 +8,8 @@ A top places it as a macro, feeds its three clocks and resets, joins its NoC
 streams on the south edge, its register ring and scan on the north edge, and
 abuts the fabric bus that crosses it from west to east. This manual gives what
 the top needs for that. Port functions and formats are given in the KSP slice
-interface specification. Figures are those of the routed block of run 043
-(release 1.1, runs/042), unless another run is named. Release 1.0 was run
+interface specification. Figures are those of the routed block of run 044
+(release 1.1, runs/044), unless another run is named. Release 1.0 was run
 023.
 
 Hand-off views
@@ -68,24 +68,24 @@ corrects two things of how it writes one:
   path and of the capture register's clock latency to each. Each input's
   setup and hold tables are therefore raised by that share, read on the
   input's worst path with the derates and again without them, for each data
-  edge (up to 44.5 ps at SS and 25.0 ps at FF). An input whose worst path
+  edge (up to 44.3 ps at SS and 24.9 ps at FF). An input whose worst path
   ends at a clock gate's enable, as ``ring_in_valid`` and ``ring_in_first``
   do at the ring node's clock gate, takes the share of the gate's clock input.
 * It gives each output one arc for each clock edge, from the latest register
   path into the pin, and a top would read that arc for hold as well. Where
   two register paths meet ahead of a pin, the earliest is shorter:
   ``noc_in_ready`` is the AND of the ingress's ready register and the core's
-  synchronized reset, and its earliest path is 88.8 ps before its latest
-  at FF (166.7 ps at SS). Each corner therefore has a second library for
+  synchronized reset, and its earliest path is 83.2 ps before its latest
+  at FF (158.6 ps at SS). Each corner therefore has a second library for
   min analysis, ``ksp_slice_SS_min.lib`` and ``ksp_slice_FF_min.lib``, which
   is the first but for its clock-to-output tables, each lowered by the gap
   between the latest and the earliest register path into its pin for that
   clock and output edge. ``noc_out_valid``, the AND of the egress's valid
   register and the synchronized reset, has the next largest gap, up to
-  23.1 ps at SS and 12.2 ps at FF. A feedthrough or ring output, behind a
+  23.1 ps at SS and 12.0 ps at FF. A feedthrough or ring output, behind a
   single register, reads about 10 ps at SS and 5 ps at FF between min and
-  max analysis of its path, and a ``noc_out_data`` bit up to 18.9 ps at SS
-  and 9.7 ps at FF. The min library carries these gaps too.
+  max analysis of its path, and a ``noc_out_data`` bit up to 19.1 ps at SS
+  and 9.5 ps at FF. The min library carries these gaps too.
 
 A top reads both libraries of a corner, one for each analysis, for example
 in OpenSTA::
@@ -102,17 +102,17 @@ port by its reference register's clock arrival. For max analysis it compares
 the setup arcs at the inputs and the latest clock to output at the outputs,
 and for min analysis the hold arcs and the earliest clock to output. The
 largest difference of each interface, model minus flat, must stay within
-10 ps. Run 043 reads, in ps:
+10 ps. Run 044 reads, in ps:
 
 ============= ============== ============== ============== ==============
 Interface     SS, max        SS, min        FF, max        FF, min
 ============= ============== ============== ============== ==============
-NoC inputs    -1.9           +2.0           0.0            +0.6
+NoC inputs    -2.8           +2.0           0.0            +0.6
 NoC outputs   -0.3           +1.6           -0.3           +0.7
 ft inputs     0.0            0.0            0.0            0.0
-ft outputs    -0.9           -0.7           -0.9           -0.7
-ring inputs   +6.0           +0.7           -0.6           +0.3
-ring outputs  -2.2           -1.8           -1.8           -1.6
+ft outputs    -1.3           -0.9           -1.3           -0.9
+ring inputs   +5.7           +0.7           -0.6           +0.3
+ring outputs  -1.4           -1.1           -1.1           -0.9
 ============= ============== ============== ============== ==============
 
 On run 030's block, with the max library read for min analysis as well, the
@@ -139,7 +139,7 @@ ring outputs  +37.4          +19.1          -1.3           +6.1
 Release 1.0's outputs read long by the 4 fF counted twice, and its NoC
 outputs also by the wire from buffers up to 168 um inside the block to the
 pins. A top that still uses release 1.0's views should time every input and
-output flat. Release 1.1's views (run 043) read within 10 ps of flat timing
+output flat. Release 1.1's views (run 044) read within 10 ps of flat timing
 at every interface, as the first table shows.
 
 Abstract
@@ -156,7 +156,7 @@ except a clearance of one track pitch around every signal pin. M9 is left
 free of obstructions.
 
 ========= ====================================== ===========================
-Layer     Abstract                               Run 043
+Layer     Abstract                               Run 044
 ========= ====================================== ===========================
 M1 to M3  obstructed                             100% of the block
 M4, M6    obstructed but at the west and east    99.95%
@@ -175,7 +175,7 @@ All signal pins are 0.4 um deep from the die edge. Pins on the west and east
 edges are 0.024 um wide on M4 and 0.032 um wide on M6. Pins on the north and
 south edges are 0.024 um wide on M5. ``scripts/read_views.tcl`` reads the
 span and the step of every edge, layer and bus from the LEF into
-``ksp_slice.read_views.txt``. The figures below are those of run 043.
+``ksp_slice.read_views.txt``. The figures below are those of run 044.
 
 ================= ====== ====== ===== ========================== ===========
 Bus               Edge   Layer  Pins  Span (um, pin centres)     Step (um)
@@ -205,7 +205,7 @@ ring_out_*        north  M5     34    x 163.452 to 184.668       0.624
 The feedthrough bits alternate between M4 and M6 in bit order, starting with
 M4 at the bottom of the span: 272 pins a layer on each edge, at a step of
 0.048 or 0.096 um on M4 (the track pitch is 0.048) and 0.064 um on M6 in run
-043. Bit k of ``ft_in`` faces bit k of ``ft_out`` on the same layer and
+044. Bit k of ``ft_in`` faces bit k of ``ft_out`` on the same layer and
 track, so a fabric bus passes from one slice to the next by abutment. The read-back
 checks all 544 pairs. The buses run from ``ft_*_data[0]`` at the bottom of
 the span to ``ft_*_ctrl[31]`` at the top. On the
@@ -223,7 +223,7 @@ The top must treat every pair of them as asynchronous, and cross between
 them only through the slice's own ports.
 
 ========== ========== ========== ============================================
-Clock      func       shift      Registers (run 043)
+Clock      func       shift      Registers (run 044)
 ========== ========== ========== ============================================
 clk_core   1.176 ns   10 ns      12,422 and the 14 macros
 clk_fab    1.000 ns   10 ns      1,634, the three feedthrough stages only
@@ -239,17 +239,17 @@ latest register of a group.
 ================== ========== ================ ================ ================ ================
 Group              Clock      SS mean (ps)     SS skew (ps)     FF mean (ps)     FF skew (ps)
 ================== ========== ================ ================ ================ ================
-all registers      clk_core   395.2            74.2             246.0            59.1
-NoC inputs         clk_core   390.5            39.7             239.6            27.7
-NoC outputs        clk_core   395.4            24.0             243.2            15.9
-scan inputs        clk_core   394.7            35.9             244.8            33.6
-scan outputs       clk_core   378.6            22.3             235.1            19.0
-all registers      clk_fab    212.0            16.3             132.1            11.8
-ft inputs (west)   clk_fab    213.2            12.7             132.5            10.2
-ft outputs (east)  clk_fab    209.4            8.5              129.9            6.7
-all registers      clk_ring   135.5            34.3             83.8             17.7
-ring inputs        clk_ring   141.0            34.3             86.3             17.7
-ring outputs       clk_ring   129.4            4.6              82.3             4.9
+all registers      clk_core   409.1            80.3             257.5            67.6
+NoC inputs         clk_core   392.6            31.1             241.7            20.8
+NoC outputs        clk_core   393.5            22.5             242.2            14.7
+scan inputs        clk_core   408.3            45.4             256.4            41.7
+scan outputs       clk_core   393.7            30.8             247.8            27.2
+all registers      clk_fab    209.9            16.4             130.6            13.5
+ft inputs (west)   clk_fab    206.5            13.9             127.8            11.3
+ft outputs (east)  clk_fab    209.8            8.2              130.5            6.1
+all registers      clk_ring   136.5            36.2             84.3             19.2
+ring inputs        clk_ring   142.3            36.2             87.0             19.2
+ring outputs       clk_ring   130.3            6.0              82.9             6.2
 ================== ========== ================ ================ ================ ================
 
 The report also gives the reset groups and the register that each
@@ -257,8 +257,8 @@ clock's port budgets refer to. The Liberty views carry the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, so a
 top that balances its own tree against the block should use them.
 
-The fabric clock's arrival over the three feedthrough stages spreads 18.4 ps
-at SS and 13.2 ps at FF (run 043, ``make final-checks``) against the limit of
+The fabric clock's arrival over the three feedthrough stages spreads 17.6 ps
+at SS and 14.5 ps at FF (run 044, ``make final-checks``) against the limit of
 50 ps, 5% of the fabric period.
 
 Port budgets
@@ -344,7 +344,7 @@ Chains    Clock      Registers                     Length
 ========= ========== ============================= ==========
 
 A flush through all 16 chains shifts in 1,100 cycles, which covers the
-longest chain. It passes on the final netlist of run 043.
+longest chain. It passes on the final netlist of run 044.
 
 Feedthrough
 ===========
@@ -378,8 +378,8 @@ VSS     (15.5, 60), (15.5, 140), (55.5, 20), (55.5, 100), (95.5, 60), (95.5, 140
         (135.5, 20), (135.5, 100), (175.5, 60), (175.5, 140), (215.5, 20), (215.5, 100)
 ======= ==================================================================================
 
-The block's static IR drop from these points is 2.28% of VDD on VDD and 1.88%
-on VSS at 100.05 mW (run 043), within its share of 3% per rail. The top must
+The block's static IR drop from these points is 2.29% of VDD on VDD and 1.88%
+on VSS at 100.08 mW (run 044), within its share of 3% per rail. The top must
 feed each point at the supply voltage, so any drop in the bumps and the top's
 grid up to these points comes from the chip's budget outside the block.
 
@@ -391,18 +391,19 @@ The 14 macros (eight ``fakeram_256x64`` corner-turn banks, the
 ``fakeregfile_32x46`` work-buffer files) have one typical view that is used at
 every corner, with a derate of 10% each way. Every timing figure of a path
 through them is therefore an estimate, and so is the block's sign-off slack
-(setup +26.7 ps at SS, hold +10.1 ps at FF in run 043). The port arcs of the
+(setup +27.2 ps at SS, hold +10.0 ps at FF in run 044). The port arcs of the
 Liberty views do not pass through a macro, because every NoC input and output
 has a register at the port (the KSP slice specification, section Timing
 budgets).
 
-Hold inside the block at FF stands at +10.1 ps (run 043). The routed block's
+Hold inside the block at FF stands at +10.0 ps (run 044). The routed block's
 repair swaps cells to RVT and places delay cells wherever hold is under
 10 ps, because flat timing at a top has read hold inside a block 4 to 6 ps
-worse than the block alone. In run 043 the swap of 75 cells to RVT was
-enough, and no delay cell was placed on the routed block. A top
-that times the block flat, with its own clock tree and the wires around the
-pins, should still check the port paths of the block there.
+worse than the block alone. In run 044 the swap of 79 cells to RVT left
+hold at -0.8 ps, and 7 delay cells (HB1xp67) were then placed at the 7
+endpoints still under 10 ps. The patch route connected them clean at the first
+attempt. A top that times the block flat, with its own clock tree and the
+wires around the pins, should still check the port paths of the block there.
 
 Read-back of the views
 ======================
@@ -413,24 +414,24 @@ have the same arcs as its corner's other library), into a fresh OpenROAD
 session and links the block as the only
 instance of a generated top. It reads the power netlist with the shift
 constraints, and the netlist with both SPEF files and the functional
-constraints in OpenSTA, and the GDS in KLayout. Run 043 gave:
+constraints in OpenSTA, and the GDS in KLayout. Run 044 gave:
 
 ================================= ============================================================
-Item                              Run 043
+Item                              Run 044
 ================================= ============================================================
 LEF pins                          1,460 signal pins, VDD and VSS on M9 (25 shapes each), 544
                                   of 544 feedthrough bits facing
 Liberty, each library             1,460 pins, clock pins clk_core, clk_fab and clk_ring, 729
                                   setup, 727 hold, 710 clock-to-output and 3 combinational arcs
-Netlists                          90,083 instances (90,069 cells and 14 macros), 1,460 ports,
+Netlists                          90,141 instances (90,127 cells and 14 macros), 1,460 ports,
                                   and VDD and VSS ports in the power netlist; 28 macro supply
                                   pins have no ``pg_pin`` in the macros' Liberty
 SPEF                              every driver annotated but 88 unloaded macro outputs
-func constraints in OpenSTA       setup +26.66 ps at SS, hold +10.05 ps at FF with both corners
+func constraints in OpenSTA       setup +27.19 ps at SS, hold +10.03 ps at FF with both corners
                                   loaded in one session
 GDS                               top cell ksp_slice, 253.584 x 158.490 um
-Generated top, ideal clocks and   worst setup slack at SS 617.03, 759.67 and 9,324.72 ps, worst
-zero port delays (not judged)     hold slack at FF -73.89, -35.39 and -1.78 ps for clk_core,
+Generated top, ideal clocks and   worst setup slack at SS 605.94, 685.05 and 9,322.39 ps, worst
+zero port delays (not judged)     hold slack at FF -85.95, -30.72 and -1.30 ps for clk_core,
                                   clk_fab and clk_ring
 ================================= ============================================================
 
@@ -452,11 +453,11 @@ on any SLVT cell and on any difference between the netlist and the layout.
 ========= ======== ======== ============ ========
 Flavour   Cells    Share    Area (um2)   Share
 ========= ======== ======== ============ ========
-RVT       60,588   67.3%    6,227.1      46.5%
-LVT       29,481   32.7%    7,157.9      53.5%
+RVT       60,676   67.3%    6,238.1      46.6%
+LVT       29,451   32.7%    7,152.7      53.4%
 SLVT      0        0%       0            0%
 ========= ======== ======== ============ ========
 
-The GDS instantiates the same counts in 56 RVT and 68 LVT structures, and none
-of its 124 standard-cell structures is an SLVT cell (run 043). Taps and filler
+The GDS instantiates the same counts in 57 RVT and 67 LVT structures, and none
+of its 124 standard-cell structures is an SLVT cell (run 044). Taps and filler
 are not counted.

@@ -10,7 +10,7 @@ SLVT mask, at 850 MHz on the core clock, with 14 SRAM macros.
 
 ![routed ksp_slice](doc/images/ksp_slice_routed.png)
 
-The routed block of run 043 (`flow/image.py`, taps and filler left out):
+The routed block of run 044 (`flow/image.py`, taps and filler left out):
 the FFT engine in blue, the corner-turn in green, the ingress in orange, the
 egress in red, the sequencer in purple, the ring node in brown, the
 feedthrough stages in pink, clock-tree buffers in black and the other cells
@@ -28,22 +28,21 @@ among them. Setup is met by 31.6 ps and hold by 8.5 ps in both modes at
 every corner. Its RTL is from before commit 066f007, so its ports break
 three interface rules (Open items).
 
-The block of the mended RTL passes the sign-off command but is **not signed
-off**, since the project's own checks miss two clock targets. Run 043 took
-run 037's placement and tree (a clean clone of 86f36f1, whose stages up to
-the tree read no setting that has changed since) through the route stage of
-commit 7c3ec45 to GDS, the views of commit 3ce9dce, and the sign-off
-command: `SIGNOFF PASS` with 28 checks passed, setup met by 26.7 ps at SS
-and hold by 10.1 ps at FF in both modes, the worst data pin at 293.1 ps
-against 320 ps, and DRC, LVS, routing, clock slew, port skew and IR drop
-clean. The views read within 6.0 ps of flat timing at every interface.
-`make final-checks` passes the scan flush through all 16 chains, the
-four-state reset simulation, the NoC boundary, the fabric clock's spread and
-the RVT/LVT mix with no SLVT cell, and misses the core clock's spread
-(74.1 ps against 58.8 ps at SS) and the ingress entries' clock against
-port_data's (46.0 ps against 30 ps at FF), as every candidate since run 025
-has. Run 043 was not one `make signoff` in one piece (runs/042). Its
-block is handed off as release 1.1 (Releases).
+Release 1.1, the block of the mended RTL (commit 066f007), passes the
+sign-off command. `make signoff` ran from a clean clone of commit ba7dcf3
+with an empty build folder in one piece (run 044, 4 hours 14 minutes at 8
+threads) and ended in `SIGNOFF PASS` with 28 checks passed, setup met by
+27.2 ps at SS and hold by 10.0 ps at FF in both modes, the worst data pin at
+300.5 ps against 320 ps, and DRC, LVS, routing, clock slew, port skew and
+IR drop clean. `signoff run --release` on that build at commit 221c9ef,
+which adds run 044's runs/signoff.csv, passed with 29 checks. The views
+read within 5.7 ps of flat timing at every interface. `make final-checks`
+passes the scan flush through all 16 chains, the four-state reset
+simulation, the NoC boundary, the fabric clock's spread and the RVT/LVT mix
+with no SLVT cell, and misses the core clock's spread (73.6 ps against
+58.8 ps at SS) and the ingress entries' clock against port_data's (56.7 ps
+against 30 ps at FF), as every candidate since run 025 has. Those two
+targets stand in signoff/pending after three approaches (Open items).
 
 The route stage now takes the lane's buffers and inverters that serve one
 mid-span stage register alone into that stage's fence before the global
@@ -52,7 +51,8 @@ the stage and the ring node, where run 040's detailed route stalled at 221
 violations and the global routes after a repair took corner-turn nets round
 the banks. With them in the fence, the three global routes read -27.7,
 +2.6 and +4.5 ps with no overflow, and the detailed route ended clean after
-7 iterations (runs/042).
+7 iterations (runs/042). Run 044 read -26.0, -7.3 and +1.2 ps, and its
+detailed route ended clean after 5 iterations (runs/044).
 
 ## RTL freeze
 
@@ -80,41 +80,41 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of run 043 come from the sign-off command and the project's own
-checks on the block of the mended RTL (runs/042), which passes the sign-off
-command and misses two of the project's own clock targets, so it is not
-signed off. Release 1.0's figures (run 023, commit bbc95c1) are given beside
+Figures of run 044 come from the sign-off command and the project's own
+checks on release 1.1, the block of the mended RTL (runs/044), which passes
+the sign-off command and misses two of the project's own clock targets.
+Release 1.0's figures (run 023, commit bbc95c1) are given beside
 them where they differ. Timing through the 14 macros rests on their
 typical-only views with a 10% derate, so slack and power are estimates there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +26.7 ps (sign-off, every mode and corner; estimate through the macros), +31.6 ps in release 1.0 | run 043 |
-| Hold at FF | WNS >= 0 | +10.1 ps (sign-off, both modes), +8.5 ps in release 1.0, 3.9 ps in run 033 without the routed-block patch | run 043 |
-| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | run 043 |
+| Core clock, setup at SS | 1.176 ns, WNS >= 0 | +27.2 ps (sign-off, every mode and corner; estimate through the macros), +31.6 ps in release 1.0 | run 044 |
+| Hold at FF | WNS >= 0 | +10.0 ps (sign-off, both modes), +8.5 ps in release 1.0, 3.9 ps in run 033 without the routed-block patch | run 044 |
+| Sustained throughput | at most 104 cycles per pencil | 99.2 (bench `workload`) | run 044 |
 | Reference model budget | at most 104 | 99.11 cycles per pencil, worst 18 conflict cycles per y round | model/report.txt |
-| Placed instances | about 50,000 | 90,069 cells at sign-off (85,474 at synthesis), breakdown in the plan's Size section | run 043 |
-| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% at the freeze, 52.2% at the floorplan | run 043 |
-| SLVT instances | 0 | 0 (synthesis, placement, final netlist and layout) | run 043 |
-| RVT / LVT mix | recorded | 67.3% RVT / 32.7% LVT of 90,069 cells (46.5% / 53.5% of cell area) | run 043 |
-| Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | run 043 |
-| Feedthrough stage skew | within 5% of the fabric period | 18.4 ps at SS, 13.2 ps at FF (limit 50 ps) | run 043 |
-| Utilization | recorded | 52.2% at floorplan, 57.30% routed (cells and macros over the core) | run 043 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | run 043 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0% | run 043 |
-| Static IR drop | 3% per rail | 2.28% VDD, 1.88% VSS at 100.05 mW (estimate: macro power from Liberty) | run 043 |
-| Clock slew at TT | 60 ps | 47.5 ps worst | run 043 |
-| Data slew at SS | 320 ps | 0 pins over, worst 293.1 ps (2 over, worst 335.3 ps, in run 033) | run 043 |
-| Port clock skew | 5% of the period (58.8 ps for clk_core) | 20.9 ps for clk_core at SS, 0 of 317 port registers over | run 043 |
-| DRC, LVS | clean | clean | run 043 |
-| Routing | clean | clean, 7 detailed-route iterations | run 043 |
-| Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | run 043 |
-| Four-state reset | no control output X | no control output X after reset | run 043 |
-| Hold cells | as few as the tree allows | 2,214, none added on the routed block | run 043 |
-| NoC pins (floorplan) | output drivers and input loads within 20 um of their pins, port registers within 30 um | 1.6, 5.3 and 3.4 um on the final block (167.9, 1.9 and 169.3 um in release 1.0) | run 043 |
-| clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 74.1 ps, missed (118.5 ps in release 1.0, 77.8 ps in run 033) | run 043 |
-| Ingress entries after port_data at FF | 30 ps | 46.0 ps, missed (65.8 ps in release 1.0, 60.8 ps in run 033) | run 043 |
-| Liberty arcs against flat timing | 10 ps at every interface | within 6.0 ps at every interface, at SS and FF for max and for min analysis, with the views of commit 3ce9dce (`ring_in_valid` read 14.3 ps at FF before it) | run 043 |
+| Placed instances | about 50,000 | 90,127 cells at sign-off (85,474 at synthesis), breakdown in the plan's Size section | run 044 |
+| Outline | 1.6:1 at 52% starting utilization | 253.584 x 158.490 um, 52.02% at the freeze, 52.2% at the floorplan | run 044 |
+| SLVT instances | 0 | 0 (synthesis, placement, final netlist and layout) | run 044 |
+| RVT / LVT mix | recorded | 67.3% RVT / 32.7% LVT of 90,127 cells (46.6% / 53.4% of cell area) | run 044 |
+| Feedthrough latency | at most 4 fabric cycles | 3 (bench `reset_all`) | run 044 |
+| Feedthrough stage skew | within 5% of the fabric period | 17.6 ps at SS, 14.5 ps at FF (limit 50 ps) | run 044 |
+| Utilization | recorded | 52.2% at floorplan, 57.32% routed (cells and macros over the core) | run 044 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.8% branches | run 044 |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0% | run 044 |
+| Static IR drop | 3% per rail | 2.29% VDD, 1.88% VSS at 100.08 mW (estimate: macro power from Liberty) | run 044 |
+| Clock slew at TT | 60 ps | 48.0 ps worst | run 044 |
+| Data slew at SS | 320 ps | 0 pins over, worst 300.5 ps (2 over, worst 335.3 ps, in run 033) | run 044 |
+| Port clock skew | 5% of the period (58.8 ps for clk_core) | 25.9 ps for clk_core at SS, 0 of 317 port registers over | run 044 |
+| DRC, LVS | clean | clean | run 044 |
+| Routing | clean | clean, 5 detailed-route iterations | run 044 |
+| Scan flush through 16 chains | every chain shifts | all 16 chains shift on the restitched order | run 044 |
+| Four-state reset | no control output X | no control output X after reset | run 044 |
+| Hold cells | as few as the tree allows | 2,269, of which 7 were added on the routed block | run 044 |
+| NoC pins (floorplan) | output drivers and input loads within 20 um of their pins, port registers within 30 um | 1.6, 3.6 and 3.4 um on the final block (167.9, 1.9 and 169.3 um in release 1.0) | run 044 |
+| clk_core spread at SS, every sink | 58.8 ps (5% of the period) | 73.6 ps, missed (118.5 ps in release 1.0, 74.1 ps in run 043) | run 044 |
+| Ingress entries after port_data at FF | 30 ps | 56.7 ps, missed (65.8 ps in release 1.0, 46.0 ps in run 043) | run 044 |
+| Liberty arcs against flat timing | 10 ps at every interface | within 5.7 ps at every interface, at SS and FF for max and for min analysis | run 044 |
 | CI time | at most 1,610 s (bbc95c1), aiming at 20 minutes | 1,663 s for a local `.ci/run` of 7cf4cbb (2,339 s on the landing of abdaed6), missed | signoff/pending |
 
 ## Layout of the repository
@@ -194,20 +194,23 @@ a link to a cache folder.
   drained then wait for the next beat), must discard the first PENCILS_OUT
   and STATUS reads after a ring reset, and must take a ring write whose data
   word arrives in the first ring edge of a ring reset as possibly applied in
-  the core. Run 043 has the mended RTL (above).
+  the core. Release 1.1 has the mended RTL (above).
 
-- **One-piece run of the mended layout.** Run 043 reused run 037's
-  placement and tree by copying them, and its views and sign-off ran by hand
-  after its GDS had to be streamed again (runs/042). A `make signoff` of the
-  head of `main` from a clean clone has not been run. The join of the
-  mid-span stage's cells into its fence is made in the route stage; at
-  placement the placer would see them there, which was not tried.
+- **Repeatability.** Two builds of one commit at 8 threads do not give the
+  same block. The placement's last step (`optimize_mirroring`) flipped
+  22,525, 22,524 and 22,522 cells in runs 035, 037 and 044 from identical
+  placements before it, and from there the tree, the routes and the
+  routed-block stage differ (runs/044). Run 043, built on run 037's tree,
+  met hold with Vt swaps alone, while run 044 needed 7 delay cells. The join
+  of the mid-span stage's cells into its fence is made in the route stage;
+  at placement the placer would see them there, which was not tried.
 
-- **Timing margins.** Run 043 meets hold by 10.1 ps at FF and setup by
-  26.7 ps at SS, from `u_fft_engine.twiddle_4[42]` into twiddle multiplier 2
-  (runs/043_worst_paths.txt). The routed-block stage places delay cells
-  wherever hold is under 10 ps and takes LVT twins on paths under 25 ps of
-  setup (runs/023), and in run 043 its Vt swaps alone reached +10.1 ps of hold.
+- **Timing margins.** Run 044 meets hold by 10.0 ps at FF and setup by
+  27.2 ps at SS, from `u_fft_engine.u_block_scale.sample_maximum[58]` into
+  `write_maximum[11]` (runs/044_worst_paths.txt). The routed-block stage
+  places delay cells wherever hold is under 10 ps and takes LVT twins on
+  paths under 25 ps of setup (runs/023). In run 044 its Vt swaps left hold
+  at -0.8 ps, and 7 delay cells in the engine brought it to +10.0 ps.
   The hold margin leaves about 4 ps beyond the 4 to 6 ps that flat timing at
   a top may take. Timing through the macros rests on their typical-only
   views. The integration manual asks the top to time the block's port paths
@@ -222,36 +225,39 @@ a link to a cache folder.
   the 74-pin net of a driver resized to BUFx6f stood at 23 violations at its
   load pins through two attempts, and the router crashed in the fourth
   (runs/032). The stage passes the swapped block on when a patch session
-  stops (commit 42a3817). Run 043 needed no patch, since its Vt swaps left no
-  hold endpoint under 10 ps and no driver to resize, so the patch route has
-  not been shown to end clean on a block of the current flow. The global
+  stops (commit 42a3817). In run 044 the patch of 7 delay cells routed
+  clean in one attempt (16, 1 and 0 violations in three iterations,
+  29 minutes). A larger patch on the current flow (114 cells, on run 043's
+  block) was stopped before its route ended, so patches of that size are
+  not shown to route (runs/044). The global
   route's repair read -15.1 ps in runs 027 and 032 and -5.1 ps in run 030,
   from byte-identical placements at the same thread count; the cause was not
   traced. CI took 1,959 s on the landing of 7548487 and 2,339 s on that of
   abdaed6, against the 1,610 s of bbc95c1, because the global placer's
   routability loop runs longer with the two NoC strips (runs/024).
-- **Core clock spread.** The clk_core spread over every sink reads 74.1 ps
-  at SS in run 043 (77.8 ps in runs 027 and 033, 88.3 ps in run 030, 118.5 ps
-  in run 023) against 58.8 ps, and the ingress entries are clocked 46.0 ps
-  after port_data at FF in run 043 (60.8 ps in runs 027 and 033, 70.1 ps in
-  run 030) against 30 ps. Each ingress entry's 128 registers lie along the
-  bank band under a subtree of their own and spread 30 to 45 ps there, and
-  the gated groups' means stand within one pad step of 25 ps. Three
+- **Core clock spread.** The clk_core spread over every sink reads 73.6 ps
+  at SS in run 044 (74.1 ps in run 043, 77.8 ps in runs 027 and 033,
+  88.3 ps in run 030, 118.5 ps in run 023) against 58.8 ps, and the ingress
+  entries are clocked 56.7 ps after port_data at FF in run 044 (46.0 ps in
+  run 043, 60.8 ps in runs 027 and 033, 70.1 ps in run 030) against 30 ps.
+  Each ingress entry's 128 registers lie along the bank band under a
+  subtree of their own and spread 30 to 45 ps there, and the gated groups'
+  means stand within one pad step of 25 ps. Three
   approaches were tried: the group alignment (routed in run 025), tree
-  buffers over their loads with split leaves (routed in runs 027, 030 and
-  043), and copies of the gates for each region of their registers (58.3 ps
-  at placement, not routed; runs/024). The flow keeps the first two, and
-  the two targets stand in signoff/pending with run 043's figures.
+  buffers over their loads with split leaves (routed in runs 027, 030, 043
+  and 044), and copies of the gates for each region of their registers
+  (58.3 ps at placement, not routed; runs/024). The flow keeps the first
+  two, and the two targets stand in signoff/pending with run 044's figures.
 - **Liberty views against flat timing.** Closed in the flow at the head of
   `main`. The views' check arcs carry the share of the 5% derates that
   `write_timing_model` leaves out, and a min library at each corner carries
   the earliest clock-to-output arcs, where `write_timing_model` keeps only the
-  latest register path into a pin (75.6 ps later than the earliest at
-  `noc_in_ready` at FF). An input whose worst path ends at a clock gate's
+  latest register path into a pin (83.2 ps later than the earliest at
+  `noc_in_ready` at FF in run 044). An input whose worst path ends at a clock gate's
   enable takes its share against the gate's clock input (commit 3ce9dce);
-  before that, `ring_in_valid` read 14.3 ps short at FF in run 043. Every
-  interface of run 043 reads within 6.0 ps of flat timing at SS and FF, for
-  max and for min analysis (runs/042). Release 1.0's views were written with
+  before that, `ring_in_valid` read 14.3 ps short at FF in run 043 (runs/042).
+  Every interface of run 044 reads within 5.7 ps of flat timing at SS and
+  FF, for max and for min analysis (runs/044). Release 1.0's views were written with
   `set_load`, without the shares and without min libraries, so their inputs
   and outputs read up to 49.8 ps off (runs/025), and the integration manual
   asks a top that uses them to time the block flat.
@@ -288,17 +294,19 @@ Run 022 (commit e7d4dcf) had passed the same bars with hold met by 0.75 ps;
 run 023 replaces it for the hold margin at the top. Commit bbc95c1 stays
 buildable with `make signoff` from a clean clone of it.
 
-Release 1.1 is the block of run 043 (runs/042): the mended RTL of commit
-066f007 with the NoC port registers at the pins, the flow of commit 7c3ec45
-through GDS and of commit 3ce9dce for the views, the constraints of both
-modes, and the hand-off views that `make views` builds, with
-doc/integration.rst giving run 043's figures. The sign-off command passes
+Release 1.1 is the block of run 044 (runs/044), built by `make signoff`
+from a clean clone of commit ba7dcf3 in one piece: the mended RTL of commit
+066f007 with the NoC port registers at the pins, the flow, the constraints
+of both modes, and the hand-off views that `make views` builds, with
+doc/integration.rst giving run 044's figures. The sign-off command passes
 it (`SIGNOFF PASS`, 28 checks), and `signoff run --release` passed
-(`SIGNOFF PASS`, 29 checks, the release bars among them) on the same build at commit 5edc366, which adds run 043's runs/signoff.csv.
-Release 1.1 is not signed off, because the project's own checks miss the
-core clock's spread and the ingress entries' clock against port_data's
-after three approaches to them (Open items), and because run 043 was not one
-`make signoff` in one piece. Earlier candidates failed the sign-off: run 025
-(commit 1606ec0) on the clock slew at TT, run 027 on two data pins' slew at
-SS, run 030 ended `SIGNOFF OPEN` on 21 data pins' slew at SS, and run 033
-(run 032's swapped block) ended `SIGNOFF FAIL` on two data pins' slew at SS.
+(`SIGNOFF PASS`, 29 checks, the release bars among them) on the same build
+at commit 221c9ef, which adds run 044's runs/signoff.csv. The project's own
+checks miss the core clock's spread and the ingress entries' clock against
+port_data's, which stand in signoff/pending after three approaches to them
+(Open items). Run 043 (runs/042), built on copies of run 037's placement
+and tree, passed the same bars and is replaced by run 044. Earlier
+candidates failed the sign-off: run 025 (commit 1606ec0) on the clock slew
+at TT, run 027 on two data pins' slew at SS, run 030 ended `SIGNOFF OPEN`
+on 21 data pins' slew at SS, and run 033 (run 032's swapped block) ended
+`SIGNOFF FAIL` on two data pins' slew at SS.

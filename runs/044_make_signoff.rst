@@ -113,11 +113,21 @@ route. A margin of 11.5 ps gave 114 endpoints and 114 cells (36 of them
 placed in a fence). The patch's first detailed-route pass ended with 96
 violations after 25.7 minutes at 34 GB. A memory guard then stopped the
 router at 03:12 UTC in its first iteration, as run 044's detailed route
-began, so run 045 shows no result: whether a patch of about 100 cells
-routes clean on this flow is not known. The guard's first version looked
-for the wrong process name and stopped only the make process at 02:40 UTC,
-which printed the stage's fallback line; the router itself ran on until
-03:12.
+began. The guard's first version looked for the wrong process name and
+stopped only the make process at 02:40 UTC, which printed the stage's
+fallback line; the router itself ran on until 03:12.
+
+After run 044's release run, the patch session (flow/eco_hold.tcl) ran
+again alone at 8 threads on the same swapped block and pins, from 06:55 UTC.
+Its first pass again ended at 96 violations, and the patch routed clean in
+one attempt::
+
+    eco_hold: 114 delay cells (HB1xp67_ASAP7_75t_R), 0 drivers resized, 36 placed in a fence
+    eco_hold: 114 delay cells and 0 resized drivers routed in 1 attempt(s), 0 pins without their cells, 0 drivers back on their own cells, 0 router violations remain
+
+The detailed route read 96, 12, 3 and 0 violations in 26 minutes, with no
+antenna violation. The patched block was not extracted, streamed or signed
+off, since it only shows that a patch of that size routes.
 
 What was not run
 ----------------

@@ -42,4 +42,4 @@ run,date,commit,stage,clk_core_wns_ps,clk_core_tns_ps,hold_ps,overflow,drc,cells
 042,2026-12-27,83c2924,route stage on a copy of run 037's tree with a further 7% of M4 and M6 kept over the 4 um of lane between ft_mid and the ring node; stopped after the first global route,-1138.4 (first global route),-102823.3,-9.7 (first global route),522 (first global route),n/a,n/a,n/a,runs/042_mid_stage_cells.rst
 043,2026-12-27,7c3ec45,"route stage to GDS on a copy of run 037's tree (a clean clone of 86f36f1), the lane's single-register cells joined to ft_mid; GDS streamed again after a copied kit, views at 3ce9dce, sign-off with --record and final-checks by hand; --release at 5edc366","+26.7 (sign-off; +4.5 third global route, -20.3 routed)",0.0,+10.1 (sign-off FF),0 (all three global routes),0 after 7 detailed-route iterations (67 min); routing DRC LVS pass; SIGNOFF PASS (28 checks); final-checks FAIL (clk_core spread 74.1 ps; entries 46.0 ps); views PASS at 3ce9dce (within 6.0 ps),90069,13385 cells + 9139 macros,runs/042_mid_stage_cells.rst
 044,2026-12-28,ba7dcf3,make signoff THREADS=8 SIGNOFF_FLAGS=--record from a clean clone in one piece (4 h 14 min); placement differs from run 037 in the mirroring step only; 7 delay cells routed on the routed block in one attempt; --release at 221c9ef,"+27.2 (sign-off; +1.2 third global route, +11.1 routed)",0.0,+10.0 (sign-off FF),0 (all three global routes),"0 after 5 detailed-route iterations (75 min); routing DRC LVS pass; SIGNOFF PASS (28 checks), --release SIGNOFF PASS (29 checks); final-checks FAIL (clk_core spread 73.6 ps; entries 56.7 ps); views PASS (within 5.7 ps)",90127,13391 cells + 9139 macros,runs/044_make_signoff.rst
-045,2026-12-28,ba7dcf3,trial: routed-block stage on a copy of run 043's routed block with the delay-cell margin at 11.5 ps (114 delay cells); stopped by a memory guard in the patch route's first iteration,n/a,n/a,n/a,n/a,96 after the patch route's first pass (25.7 min at 4 threads); stopped,n/a,n/a,runs/044_make_signoff.rst
+045,2026-12-28,ba7dcf3,"trial: routed-block stage on a copy of run 043's routed block with the delay-cell margin at 11.5 ps (114 delay cells); the first try at 4 threads was stopped by a memory guard, the second at 8 threads routed the patch clean in one attempt",n/a,n/a,n/a,n/a,"0 after the patch route's 3rd iteration (96, 12, 3; 26 min at 8 threads); not extracted or signed off",n/a,n/a,runs/044_make_signoff.rst

@@ -227,9 +227,10 @@ a link to a cache folder.
   (runs/032). The stage passes the swapped block on when a patch session
   stops (commit 42a3817). In run 044 the patch of 7 delay cells routed
   clean in one attempt (16, 1 and 0 violations in three iterations,
-  29 minutes). A larger patch on the current flow (114 cells, on run 043's
-  block) was stopped before its route ended, so patches of that size are
-  not shown to route (runs/044). The global
+  29 minutes), and a trial patch of 114 delay cells on run 043's block
+  routed clean in one attempt too (96, 12, 3 and 0 violations, 26 minutes;
+  run 045 in runs/044). No patch with a resized driver has routed on the
+  current flow. The global
   route's repair read -15.1 ps in runs 027 and 032 and -5.1 ps in run 030,
   from byte-identical placements at the same thread count; the cause was not
   traced. CI took 1,959 s on the landing of 7548487 and 2,339 s on that of
